@@ -168,7 +168,8 @@ foreach port {core_clk ahb_hclk} {
     $buffer setLocation [expr { $x - [$trunk_master getWidth] / 2 }] $y
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $driver_net
-    set name [expr { $index == [llength $places] - 1 ? "clock_root_$port" : "clock_trunk_${port}_$index" }]
+    # A net never takes its driver's name, which a netlist could not hold
+    set name [expr { $index == [llength $places] - 1 ? "clock_root_$port" : "clock_trunk_${port}_${index}_net" }]
     set driver_net [odb::dbNet_create $block $name]
     $driver_net setSigType CLOCK
     [$buffer findITerm Y] connect $driver_net

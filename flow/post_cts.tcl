@@ -102,7 +102,7 @@ proc pad_early_leaves { block target rounds pad_delay } {
         $buffer setLocation $x $y
         $buffer setPlacementStatus PLACED
         [$buffer findITerm A] connect $net
-        set net [odb::dbNet_create $block $name]
+        set net [odb::dbNet_create $block "${name}_net"]
         $net setSigType CLOCK
         [$buffer findITerm Y] connect $net
         incr ::pad_buffers
@@ -238,7 +238,7 @@ proc hang_on_tree { block iterm target taps prefix excluded } {
     $buffer setLocation [expr { $x - [$buffer_master getWidth] / 2 }] $y
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $net
-    set net [odb::dbNet_create $block "${prefix}_$count"]
+    set net [odb::dbNet_create $block "${prefix}_${count}_net"]
     $net setSigType CLOCK
     [$buffer findITerm Y] connect $net
     incr count

@@ -29,9 +29,10 @@ CTS_INPUTS = $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc $(call sett
 GLOBAL_ROUTE_INPUTS = $(FLOW_STAMPS)/cts $(call settings,MIN_ROUTING_LAYER MAX_ROUTING_LAYER SKIP_INCREMENTAL_REPAIR) \
   flow/pre_global_route.tcl flow/global_route.tcl flow/timing_summary.tcl
 DETAIL_ROUTE_INPUTS = $(FLOW_STAMPS)/global_route
-FINAL_INPUTS = $(FLOW_STAMPS)/detail_route flow/final_report.tcl
+ECO_INPUTS = $(FLOW_STAMPS)/detail_route $(call settings,ECO_HOLD_MARGIN DONT_USE) flow/eco.tcl flow/timing_summary.tcl
+FINAL_INPUTS = $(FLOW_STAMPS)/eco flow/final_report.tcl
 
-.PHONY: cts global_route detail_route final reserved-tracks congestion-picture
+.PHONY: cts global_route detail_route eco final reserved-tracks congestion-picture
 
 cts: place
 	$(call run-stage,cts,$(CTS_INPUTS),$(FLOW_RESULTS)/4_cts.odb,do-4_1_cts do-4_cts)
@@ -40,10 +41,18 @@ global_route: cts
 	$(call run-stage,global_route,$(GLOBAL_ROUTE_INPUTS),$(FLOW_RESULTS)/5_1_grt.odb,do-5_1_grt)
 
 detail_route: global_route
-	$(call run-stage,detail_route,$(DETAIL_ROUTE_INPUTS),$(FLOW_RESULTS)/5_route.odb,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	$(call run-stage,detail_route,$(DETAIL_ROUTE_INPUTS),$(FLOW_RESULTS)/5_3_fillcell.odb,do-5_2_route do-5_3_fillcell)
+
+# ECO on the routed database: repair on extracted parasitics, then place
+# and route only what changed (flow/eco.tcl). It writes 5_route.odb.
+# Hold is repaired with a margin for the top level's flat timing, which
+# read hold inside a block some picoseconds worse than the block alone.
+export ECO_HOLD_MARGIN = 8
+eco: detail_route
+	$(call run-stage,eco,$(ECO_INPUTS),$(FLOW_RESULTS)/5_route.odb,run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco)
 
 # Fill, final report, netlist and GDS
-final: detail_route
+final: eco
 	$(call run-stage,final,$(FINAL_INPUTS),$(FLOW_RESULTS)/6_final.gds,do-finish do-gds)
 
 # Count routed M7 shapes on the reserved tracks

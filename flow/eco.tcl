@@ -1,0 +1,193 @@
+# Lumut-FH ECO stage on the routed database
+#
+# Reads the detailed route (5_3_fillcell.odb), times it on parasitics
+# extracted from its wires, repairs slew, capacitance, setup and hold with
+# sizing, buffers and hold cells, places and routes only what changed, and
+# writes 5_route.odb and 5_route.sdc for the final stage.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_fillcell.odb 5_1_grt.sdc
+source [file join [file dirname [info script]] timing_summary.tcl]
+
+set block [ord::get_db_block]
+set spef $::env(RESULTS_DIR)/5_4_eco_before.spef
+
+# Give each net a name that no instance has
+# The clock-tree stage of earlier runs named a buffer and its output net
+# alike. A netlist cannot hold both, so the written Verilog did not read
+# back, and SPEF node names such as NAME:12 were read as pins of the
+# instance NAME, which left those nets without parasitics.
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if { [$block findInst $name] ne "NULL" } {
+    set new "${name}_net"
+    while { [$block findNet $new] ne "NULL" } {
+      append new _
+    }
+    $net rename $new
+    incr renamed
+  }
+}
+puts "ECO: $renamed nets renamed apart from their driving instances"
+
+# Time the routed block on its own wires
+proc extract_routed { spef } {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  read_spef $spef
+}
+
+# Sign-off's constraints on the built tree, test pins free so that hold
+# repair also sees the shift paths
+set ::clock_tree_built 1
+source $::env(LUMUT_SDC_FILE)
+unset_case_analysis [get_ports {scan_en test_mode}]
+extract_routed $spef
+report_corner_timing "ECO before"
+report_check_types -max_slew -max_capacitance -violators
+puts "ECO before: [count_cells hold*] hold buffers"
+
+# Record every instance's place and cell, and every net's pins
+proc snapshot { block } {
+  set insts {}
+  foreach inst [$block getInsts] {
+    dict set insts [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
+  }
+  set nets {}
+  foreach net [$block getNets] {
+    if { [$net isSpecial] } {
+      continue
+    }
+    dict set nets [$net getName] [lsort [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]]
+  }
+  return [list $insts $nets]
+}
+
+remove_fillers
+lassign [snapshot $block] insts_before nets_before
+global_route -start_incremental
+
+# Buffer each scan input at its pin
+# The scan chains are stitched after the ports were buffered, so some
+# scan inputs reach a scan flop's SI pin with no buffer between.
+set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set scan_buffers 0
+for { set chain 0 } { [set port [$block findBTerm "scan_in\[$chain\]"]] ne "NULL" } { incr chain } {
+  set net [$port getNet]
+  set loads [$net getITerms]
+  if { [llength $loads] == 1 && [regexp {^(BUF|HB)} [[[[lindex $loads 0] getInst] getMaster] getName]] } {
+    continue
+  }
+  set buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$chain"]
+  set buffered [odb::dbNet_create $block "scan_in_buffered_$chain"]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $buffered
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffered
+  set bbox [$port getBBox]
+  set core [$block getCoreArea]
+  set x [expr { min(max([$bbox xMin], [$core xMin]), [$core xMax] - [$buffer_master getWidth]) }]
+  set y [expr { min(max([$bbox yMin], [$core yMin]), [$core yMax] - [$buffer_master getHeight]) }]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr scan_buffers
+}
+puts "ECO: $scan_buffers scan inputs given a buffer"
+
+# Repair on the extracted parasitics, with the flow's cell list; the hold
+# cells HB1 and HB2 are free as in the tree stage
+set_dont_use $::env(DONT_USE_CELLS)
+unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_*}]
+set cells_before [llength [$block getInsts]]
+set hold_before [count_cells hold*]
+repair_design -verbose
+repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 200 -verbose
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+puts "ECO: [expr { [llength [$block getInsts]] - $cells_before }] cells added, [expr { [count_cells hold*] - $hold_before }] hold buffers"
+
+# Legalize, moving only new and changed cells
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $insts_before $name] && [$inst getPlacementStatus] eq "PLACED" } {
+    lassign [dict get $insts_before $name] x y master
+    if { $master eq [[$inst getMaster] getName] } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+# Take the wires off every net whose pins changed or moved
+lassign [snapshot $block] insts_after nets_after
+set touched {}
+dict for {name state} $insts_after {
+  if { ![dict exists $insts_before $name] || [dict get $insts_before $name] ne $state } {
+    dict set touched $name 1
+  }
+}
+dict for {name state} $insts_before {
+  if { ![dict exists $insts_after $name] } {
+    dict set touched $name 1
+  }
+}
+set unwired 0
+foreach net [$block getNets] {
+  if { [$net isSpecial] } {
+    continue
+  }
+  set name [$net getName]
+  set changed [expr { ![dict exists $nets_before $name] || [dict get $nets_before $name] ne [dict get $nets_after $name] }]
+  if { !$changed } {
+    foreach iterm [$net getITerms] {
+      if { [dict exists $touched [[$iterm getInst] getName]] } {
+        set changed 1
+        break
+      }
+    }
+  }
+  if { $changed && [$net getWire] ne "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+    incr unwired
+  }
+}
+puts "ECO: [dict size $touched] cells new, moved, resized or removed; $unwired nets unwired for routing"
+
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log \
+  -verbose 1]
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+set_propagated_clock [all_clocks]
+detailed_route {*}$route_args
+if { ![design_is_routed] } {
+  utl::error FLW 60 "The ECO left nets unrouted."
+}
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+# Time the result on its own wires again
+extract_routed $::env(RESULTS_DIR)/5_4_eco_after.spef
+report_corner_timing "ECO after"
+report_check_types -max_slew -max_capacitance -violators
+puts "ECO after: [count_cells hold*] hold buffers"
+report_checks -path_delay max -scenes slow -group_path_count 5 -endpoint_path_count 1 \
+  -fields {slew cap fanout} -format full_clock_expanded > $::env(REPORTS_DIR)/5_4_eco_worst_setup.rpt
+report_checks -path_delay min -scenes fast -group_path_count 5 -endpoint_path_count 1 \
+  -fields {slew cap fanout} -format full_clock_expanded > $::env(REPORTS_DIR)/5_4_eco_worst_hold.rpt
+
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
