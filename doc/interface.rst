@@ -55,7 +55,8 @@ Ports
      - out
      - 192
      - core
-     - Event word
+     - Event word, the event queue's entry under its read pointer through a multiplexer; it changes only after a
+       ``core_clk`` edge
    * - ``evt_valid``
      - out
      - 1

@@ -98,8 +98,11 @@ The data flow runs west to east through the units below.
        up the subscription table for adds and trades, and runs the update pipeline on the order table. Nothing after
        the parsed-message register stalls.
    * - Event queue
-     - Holds eight 192-bit events in front of ``evt_data``. The book builder loads a message only when the queue
-       has room for every event that the pipeline can still produce.
+     - Holds eight 192-bit events in a ring in front of ``evt_data``. Each event is written at the write pointer,
+       and ``evt_data`` is the entry under the read pointer, through an eight-way multiplexer. ``evt_ready`` moves
+       only the read pointer, the count and ``evt_valid``, so that no port reaches the 192 data flops or a clock
+       gate. The book builder loads a message only when the queue has room for every event that the pipeline can
+       still produce.
    * - AHB bridge and registers
      - An AHB-Lite slave in the fabric domain, a four-phase level handshake with held address and data into the
        core domain, and the configuration, counters and indirect subscription-table access in the core domain.

@@ -9,15 +9,15 @@ rm -rf "$bad"
 mkdir -p "$bad"
 cp "$root"/rtl/*.sv "$bad"/
 
-# Drop the reset of the event queue's counts, pointers and valid flag
+# Drop the reset of the event queue's count, pointers and valid flag
 python3 - "$bad/lumut_event_queue.sv" <<'PY'
 import sys
 path = sys.argv[1]
 text = open(path).read()
-old = "    if (rst) begin\n      count <= '0;\n      stored_count <= '0;"
+old = "    if (rst) begin\n      count <= '0;\n      write_pointer <= '0;"
 if old not in text:
     sys.exit("check_bad_xcheck: the event queue's reset was not found")
-open(path, "w").write(text.replace(old, "    if (1'b0) begin\n      count <= '0;\n      stored_count <= '0;"))
+open(path, "w").write(text.replace(old, "    if (1'b0) begin\n      count <= '0;\n      write_pointer <= '0;"))
 PY
 [[ $? == 0 ]] || exit 1
 
