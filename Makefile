@@ -70,8 +70,9 @@ FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
 signoff: final handoff
 	$(call run-checks,$(SIGNOFF_CHECKS),sign-off checks: )
 
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from this run
 signoff-run:
-	signoff run $(CONFIG) --out build/signoff/lumut_fh
+	signoff run $(CONFIG) $(SIGNOFF_ARGS) --out build/signoff/lumut_fh
 
 # Flush every chain of the final netlist in the order the clock tree stage left
 signoff-scan:
