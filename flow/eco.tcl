@@ -2,8 +2,10 @@
 #
 # Reads the detailed route (5_3_fillcell.odb), times it on parasitics
 # extracted from its wires, repairs slew, capacitance, setup and hold with
-# sizing, buffers and hold cells, places and routes only what changed, and
-# writes 5_route.odb and 5_route.sdc for the final stage.
+# sizing, buffers and hold cells, legalizes only what changed, routes the
+# block again in detail from its global-route guides (renewed for the
+# changed nets), and writes 5_route.odb and 5_route.sdc for the final
+# stage.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_1_grt.sdc
@@ -127,7 +129,14 @@ foreach inst $locked {
 }
 check_placement
 
-# Take the wires off every net whose pins changed or moved
+# Count the nets whose pins changed or moved, then take the wires off
+# every signal net
+# A detailed route over the old wires of the untouched nets read them as
+# obstacles and rerouted every net over them: 1.6 million violations at
+# 30% of the first pass, against 24,000 in the whole first pass of the
+# block's own detailed route. The ECO's route therefore starts from the
+# global route's guides for every net, those of the changed nets renewed
+# by the incremental global route.
 lassign [snapshot $block] insts_after nets_after
 set touched {}
 dict for {name state} $insts_after {
@@ -140,6 +149,7 @@ dict for {name state} $insts_before {
     dict set touched $name 1
   }
 }
+set changed_nets 0
 set unwired 0
 foreach net [$block getNets] {
   if { [$net isSpecial] } {
@@ -155,12 +165,13 @@ foreach net [$block getNets] {
       }
     }
   }
-  if { $changed && [$net getWire] ne "NULL" } {
+  incr changed_nets $changed
+  if { [$net getWire] ne "NULL" } {
     odb::dbWire_destroy [$net getWire]
     incr unwired
   }
 }
-puts "ECO: [dict size $touched] cells new, moved, resized or removed; $unwired nets unwired for routing"
+puts "ECO: [dict size $touched] cells new, moved, resized or removed; $changed_nets nets changed; $unwired nets unwired for routing"
 
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 

@@ -43,8 +43,9 @@ global_route: cts
 detail_route: global_route
 	$(call run-stage,detail_route,$(DETAIL_ROUTE_INPUTS),$(FLOW_RESULTS)/5_3_fillcell.odb,do-5_2_route do-5_3_fillcell)
 
-# ECO on the routed database: repair on extracted parasitics, then place
-# and route only what changed (flow/eco.tcl). It writes 5_route.odb.
+# ECO on the routed database: repair on extracted parasitics, legalize
+# what changed, and route again in detail from the guides (flow/eco.tcl).
+# It writes 5_route.odb.
 # Hold is repaired with a margin for the top level's flat timing, which
 # read hold inside a block some picoseconds worse than the block alone.
 export ECO_HOLD_MARGIN = 8
