@@ -58,8 +58,11 @@ module lumut_event_queue
   // Write every push at the write pointer, so that the clock gates see the
   // write side only. The book reserves room for every event in flight, so
   // the entry under the write pointer is always free.
+  // Each entry is a register of its own, so that synthesis infers no
+  // memory across the eight gated clocks
   for (genvar i = 0; i < DEPTH; i++) begin : gen_entry
-    logic gated_clk;
+    logic   gated_clk;
+    event_t entry;
 
     lumut_clock_gate u_gate (
       .clk         (clk),
@@ -69,8 +72,10 @@ module lumut_event_queue
     );
 
     always_ff @(posedge gated_clk) begin
-      entries[i] <= push_data;
+      entry <= push_data;
     end
+
+    assign entries[i] = entry;
   end
 
   assign evt_data = entries[read_pointer];
