@@ -6,7 +6,7 @@ PYTHON ?= python3
 export TMPDIR ?= /tmp
 
 .PHONY: all test test-function test-cases test-place test-early test-floorplan test-scan test-xcheck model cases clean \
-  signoff signoff-run signoff-scan signoff-final signoff-floorplan signoff-reserved
+  signoff signoff-run signoff-scan signoff-final signoff-floorplan signoff-reserved signoff-coupling signoff-evidence
 
 all: place
 
@@ -64,7 +64,8 @@ test-scan: test-place
 
 # Sign-off: the flow to GDS and the hand-off views, the signoff command on
 # every check group and mode, and the project's own checks of the routed block
-SIGNOFF_CHECKS := signoff-run test-xcheck signoff-scan signoff-final signoff-floorplan signoff-reserved
+SIGNOFF_CHECKS := signoff-run test-xcheck signoff-scan signoff-final signoff-floorplan signoff-reserved \
+  signoff-coupling signoff-evidence
 FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
 
 signoff: final handoff
@@ -89,6 +90,18 @@ signoff-floorplan:
 # No routed M7 shape on a reserved track
 signoff-reserved:
 	$(MAKE) --no-print-directory reserved-tracks ROUTED_ODB=6_final.odb
+
+# Review case R13: the routed block's timing with a wire on every reserved M7 track
+signoff-coupling:
+	$(MAKE) --no-print-directory reserved-coupling-check
+
+# Exit evidence E1 to E4 from the sign-off run, the routed block and the hand-off views
+signoff-evidence:
+	$(PYTHON) scripts/exit_evidence.py --signoff build/signoff/lumut_fh --bench build/signoff/lumut_fh/bench \
+	  --def $(FLOW_RESULTS)/6_final.def --gds $(FLOW_RESULTS)/6_final.gds \
+	  --reserved-log $(FLOW_WORK)/logs/asap7/lumut_fh/$(FLOW_VARIANT)/reserved_tracks.log \
+	  --lef-log build/handoff/work/check_lef.log --handoff-list build/handoff/views/handoff_files.txt \
+	  --output build/evidence/exit_evidence.txt
 
 # Murphi models, outside CI
 model:

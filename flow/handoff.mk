@@ -44,7 +44,7 @@ endif
 
 .PHONY: handoff handoff-netlist handoff-spef handoff-sdc handoff-liberty handoff-lef handoff-pins \
   handoff-list handoff-check handoff-check-sdc handoff-check-budgets handoff-check-liberty handoff-check-lef handoff-check-damaged \
-  reserved-coupling coupling-window
+  reserved-coupling reserved-coupling-check coupling-window
 
 handoff: handoff-list handoff-check
 
@@ -163,7 +163,7 @@ handoff-check-liberty-%: $(HANDOFF_VIEWS)/lumut_fh_%.lib $(HANDOFF_VIEWS)/lumut_
 
 # Abstract against the reserved tracks and the supply pins
 handoff-check-lef: $(HANDOFF_LEF)
-	python3 $(HANDOFF_SCRIPTS)/check_lef.py $(HANDOFF_LEF) --tech-lef $(HANDOFF_TECH_LEF)
+	python3 $(HANDOFF_SCRIPTS)/check_lef.py $(HANDOFF_LEF) --tech-lef $(HANDOFF_TECH_LEF) | tee $(HANDOFF_WORK)/check_lef.log
 
 # Each check on a damaged copy, which it must reject for the damage itself
 HANDOFF_DAMAGED = $(HANDOFF_WORK)/damaged
@@ -205,6 +205,11 @@ COUPLING_CASES = base_setup base_hold wires_setup wires_hold wires_setup_clock w
 COUPLING_TIMING = $(foreach case,$(COUPLING_CASES),$(COUPLING_DIR)/$(case).txt)
 
 reserved-coupling: $(COUPLING_DIR)/report.txt
+
+# The review case's verdict, which the report's first lines give
+reserved-coupling-check: $(COUPLING_DIR)/report.txt
+	grep "^R13 " $<
+	grep -q "^R13 PASS" $<
 
 $(COUPLING_DIR)/base.spef $(COUPLING_DIR)/wires.spef: $(COUPLING_DIR)/%.spef: $(COUPLING_ODB) \
   $(HANDOFF_SCRIPTS)/coupling_extract.tcl $(FLOW_ROOT)/flow/geometry.tcl

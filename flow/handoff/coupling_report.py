@@ -82,6 +82,16 @@ def main():
     faster = sorted(faster, key=lambda net: change(net, "hold")[2])[:args.count]
     table("Largest hold delay decrease at FF", faster)
 
+    # Review case R13 passes when no check has negative slack with the
+    # neighbours counted against it
+    worst = {case: timing[case]["worst_slack"] for case in
+             ("wires_setup", "wires_setup_clock", "wires_hold", "wires_hold_clock")}
+    failing = [case for case, slack in worst.items() if slack < 0]
+    verdict = ("R13 PASS: no negative slack with the reserved-track wires" if not failing else
+               "R13 FAIL: negative slack with the reserved-track wires in " +
+               ", ".join(f"{case} ({worst[case]:.2f} ps)" for case in failing))
+    lines.insert(2, verdict)
+
     with open(args.output, "w") as file:
         file.write("\n".join(lines))
     print("\n".join(lines[:10]))
