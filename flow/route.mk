@@ -32,7 +32,7 @@ DETAIL_ROUTE_INPUTS = $(FLOW_STAMPS)/global_route
 ECO_INPUTS = $(FLOW_STAMPS)/detail_route $(call settings,ECO_HOLD_MARGIN DONT_USE) flow/eco.tcl flow/timing_summary.tcl
 FINAL_INPUTS = $(FLOW_STAMPS)/eco flow/final_report.tcl
 
-.PHONY: cts global_route detail_route eco final reserved-tracks congestion-picture
+.PHONY: cts global_route detail_route eco final reserved-tracks return-path congestion-picture
 
 cts: place
 	$(call run-stage,cts,$(CTS_INPUTS),$(FLOW_RESULTS)/4_cts.odb,do-4_1_cts do-4_cts)
@@ -60,6 +60,10 @@ final: eco
 ROUTED_ODB ?= 5_route.odb
 reserved-tracks:
 	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/reserved_tracks.tcl ROUTED_ODB=$(ROUTED_ODB) RUN_LOG_NAME_STEM=reserved_tracks
+
+# Worst return path from a bank macro in the routed block, at the slow corner
+return-path:
+	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/return_path.tcl RUN_LOG_NAME_STEM=return_path
 
 # Congestion picture from the global route guides
 congestion-picture: global_route
