@@ -32,7 +32,7 @@ DETAIL_ROUTE_INPUTS = $(FLOW_STAMPS)/global_route
 ECO_INPUTS = $(FLOW_STAMPS)/detail_route $(call settings,ECO_HOLD_MARGIN DONT_USE) flow/eco.tcl flow/timing_summary.tcl
 FINAL_INPUTS = $(FLOW_STAMPS)/eco flow/final_report.tcl
 
-.PHONY: cts global_route detail_route eco final reserved-tracks return-path congestion-picture
+.PHONY: cts global_route detail_route eco final reserved-tracks return-path routed-picture congestion-picture
 
 cts: place
 	$(call run-stage,cts,$(CTS_INPUTS),$(FLOW_RESULTS)/4_cts.odb,do-4_1_cts do-4_cts)
@@ -64,6 +64,11 @@ reserved-tracks:
 # Worst return path from a bank macro in the routed block, at the slow corner
 return-path:
 	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/return_path.tcl RUN_LOG_NAME_STEM=return_path
+
+# Picture of the routed block from its GDS
+routed-picture: final
+	klayout -zz -rd gds=$(FLOW_RESULTS)/6_final.gds -rd png=$(FLOW_ROOT)/runs/signoff/lumut_fh_routed.png \
+	  -r $(FLOW_ROOT)/flow/routed_picture.py
 
 # Congestion picture from the global route guides
 congestion-picture: global_route
