@@ -6,7 +6,7 @@ PYTHON ?= python3
 export TMPDIR ?= /tmp
 
 .PHONY: all test test-function test-cases test-place test-early test-floorplan test-scan test-xcheck model cases clean \
-  signoff signoff-run signoff-scan signoff-final signoff-floorplan signoff-reserved signoff-coupling signoff-evidence
+  signoff signoff-run signoff-scan signoff-final signoff-floorplan signoff-reserved signoff-coupling signoff-evidence signoff-margins
 
 all: place
 
@@ -65,7 +65,7 @@ test-scan: test-place
 # Sign-off: the flow to GDS and the hand-off views, the signoff command on
 # every check group and mode, and the project's own checks of the routed block
 SIGNOFF_CHECKS := signoff-run test-xcheck signoff-scan signoff-final signoff-floorplan signoff-reserved \
-  signoff-coupling signoff-evidence
+  signoff-coupling signoff-evidence signoff-margins
 FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
 
 signoff: final handoff
@@ -81,7 +81,8 @@ signoff-scan:
 
 # SLVT share and utilization of the routed block
 signoff-final:
-	FINAL_ODB=$(FINAL_ODB) openroad -no_splash -exit flow/check_final.tcl
+	@mkdir -p build/evidence
+	set -o pipefail; FINAL_ODB=$(FINAL_ODB) openroad -no_splash -exit flow/check_final.tcl | tee build/evidence/check_final.txt
 
 # Outline, pins and their order, macros, reserved-track blockages and chains of the routed block
 signoff-floorplan:
@@ -102,6 +103,11 @@ signoff-evidence:
 	  --reserved-log $(FLOW_WORK)/logs/asap7/lumut_fh/$(FLOW_VARIANT)/reserved_tracks.log \
 	  --lef-log build/handoff/work/check_lef.log --handoff-list build/handoff/views/handoff_files.txt \
 	  --output build/evidence/exit_evidence.txt
+
+# Worst slack per clock, mode and corner, hold buffers, SLVT share, utilization and routed wire length
+signoff-margins:
+	$(PYTHON) scripts/margins.py --signoff build/signoff/lumut_fh --final-check build/evidence/check_final.txt \
+	  --route-log $(FLOW_WORK)/logs/asap7/lumut_fh/$(FLOW_VARIANT)/5_4_eco.log --output build/evidence/margins.txt
 
 # Murphi models, outside CI
 model:

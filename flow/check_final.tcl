@@ -57,4 +57,13 @@ set die_area [expr { double([$die dx]) * [$die dy] / $dbu / $dbu }]
 puts [format "INFO  utilization after repair: %.1f%% of the core (%.0f um2 cells, %.0f um2 macros, core %.0f um2, die %.3f x %.3f um, %.0f um2)" \
   [expr { 100.0 * ($cell_area + $macro_area) / $core_area }] $cell_area $macro_area $core_area \
   [expr { double([$die dx]) / $dbu }] [expr { double([$die dy]) / $dbu }] $die_area]
+
+# Report the hold buffers that the tree stage and the ECO stage added
+set hold_buffers 0
+foreach inst [$block getInsts] {
+  if { [string match hold* [$inst getName]] } {
+    incr hold_buffers
+  }
+}
+puts "INFO  hold buffers: $hold_buffers (instances named hold*, from the repair after the tree and in the ECO)"
 exit [expr { $failures ? 1 : 0 }]
