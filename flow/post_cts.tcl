@@ -268,12 +268,19 @@ proc remove_late_chain { block iterm } {
     set net $input_net
   }
 }
+# Spread of the registers' slow arrivals, latest less earliest
+proc register_spread {} {
+  set values [lsort -real [concat {*}[dict values [leaf_arrivals]]]]
+  return [expr { [lindex $values end] - [lindex $values 0] }]
+}
 set late_leaves 0
 set late_buffers 0
 for { set pass 1 } { $pass <= 1 } { incr pass } {
   set groups [leaf_arrivals]
   set taps [clock_taps $block]
   set moved 0
+  set moved_pins {}
+  set spread_before [register_spread]
   dict for {leaf values} $groups {
     set mean [expr { [tcl::mathop::+ {*}$values] / [llength $values] }]
     if { $leaf eq "" || $mean <= $target + 15.0 } {
@@ -289,6 +296,7 @@ for { set pass 1 } { $pass <= 1 } { incr pass } {
     if { [string match clock_late_* [[$clock_pin getNet] getName]] } {
       remove_late_chain $block $clock_pin
     }
+    lappend moved_pins [list $clock_pin [$clock_pin getNet]]
     incr late_buffers [hang_on_tree $block $clock_pin $pin_target $taps "clock_late_$late_leaves" $excluded]
     incr late_leaves
     incr moved
@@ -297,6 +305,27 @@ for { set pass 1 } { $pass <= 1 } { incr pass } {
   estimate_parasitics -placement
   puts "Clock tree: pass $pass, $moved late leaves hung on earlier taps"
   report_clock_arrivals "After late leaves, pass $pass"
+
+  # Take the chains off again if they widened the spread
+  # Each move shifts the load of two taps, and the estimates leave that
+  # out. On the 20-bank block of the first full pass one pass took the
+  # spread from 130 to 57 ps; after the event queue became a ring of
+  # gated entries, it took it from 102 to 178 ps.
+  set spread_after [register_spread]
+  if { $spread_after > $spread_before } {
+    foreach entry $moved_pins {
+      lassign $entry clock_pin original_net
+      remove_late_chain $block $clock_pin
+      $clock_pin connect $original_net
+    }
+    set late_buffers 0
+    set late_leaves 0
+    global_connect
+    estimate_parasitics -placement
+    puts [format "Clock tree: late-leaf chains removed, spread %.1f ps with them against %.1f ps without" \
+      $spread_after $spread_before]
+    report_clock_arrivals "After late leaves removed, pass $pass"
+  }
 
   # Pad the leaves that their new taps left early, by whole buffers only
   pad_early_leaves $block $target 1 40.0

@@ -28,7 +28,12 @@ CTS_INPUTS = $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc $(call sett
   $(patsubst $(FLOW_ROOT)/%,%,$(SDC_FILE)) flow/cts.tcl flow/post_cts.tcl flow/timing_summary.tcl
 GLOBAL_ROUTE_INPUTS = $(FLOW_STAMPS)/cts $(call settings,MIN_ROUTING_LAYER MAX_ROUTING_LAYER SKIP_INCREMENTAL_REPAIR) \
   flow/pre_global_route.tcl flow/global_route.tcl flow/timing_summary.tcl
-DETAIL_ROUTE_INPUTS = $(FLOW_STAMPS)/global_route
+# The first detailed route stops after its first pass: it gives the wires
+# that the ECO stage extracts and repairs on, and the ECO stage then routes
+# every signal net again in full. A complete first route cost 55 minutes
+# on 12 threads, and the ECO's route as much again.
+DETAIL_ROUTE_END_ITERATION = 1
+DETAIL_ROUTE_INPUTS = $(FLOW_STAMPS)/global_route $(call settings,DETAIL_ROUTE_END_ITERATION)
 ECO_INPUTS = $(FLOW_STAMPS)/detail_route $(call settings,ECO_HOLD_MARGIN DONT_USE) flow/eco.tcl flow/timing_summary.tcl
 FINAL_INPUTS = $(FLOW_STAMPS)/eco flow/final_report.tcl
 
@@ -41,7 +46,8 @@ global_route: cts
 	$(call run-stage,global_route,$(GLOBAL_ROUTE_INPUTS),$(FLOW_RESULTS)/5_1_grt.odb,do-5_1_grt)
 
 detail_route: global_route
-	$(call run-stage,detail_route,$(DETAIL_ROUTE_INPUTS),$(FLOW_RESULTS)/5_3_fillcell.odb,do-5_2_route do-5_3_fillcell)
+	$(call run-stage,detail_route,$(DETAIL_ROUTE_INPUTS),$(FLOW_RESULTS)/5_3_fillcell.odb,do-5_2_route do-5_3_fillcell \
+	  DETAILED_ROUTE_END_ITERATION=$(DETAIL_ROUTE_END_ITERATION))
 
 # ECO on the routed database: repair on extracted parasitics, legalize
 # what changed, and route again in detail from the guides (flow/eco.tcl).
