@@ -100,14 +100,17 @@ for { set chain 0 } { [set port [$block findBTerm "scan_in\[$chain\]"]] ne "NULL
 }
 puts "ECO: $scan_buffers scan inputs given a buffer"
 
-# Repair on the extracted parasitics, with the flow's cell list; the hold
-# cells HB1 and HB2 are free as in the tree stage
+# Repair on the extracted parasitics, with the flow's cell list
+# The hold cells HB1 and HB2 are freed for the hold repair only. Freed
+# before repair_design, they served as its long-wire buffers: an HB1 drove
+# 77 um of new wire, and after the route the slew reached 1.1 ns and setup
+# -419.6 ps at SS, against -156.7 ps before the ECO.
 set_dont_use $::env(DONT_USE_CELLS)
-unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_*}]
 set cells_before [llength [$block getInsts]]
 set hold_before [count_cells hold*]
 repair_design -verbose
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 200 -verbose
+unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_*}]
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 puts "ECO: [expr { [llength [$block getInsts]] - $cells_before }] cells added, [expr { [count_cells hold*] - $hold_before }] hold buffers"
 
