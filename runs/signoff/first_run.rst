@@ -78,4 +78,5 @@ The first version then unwired only the 1,629 nets whose pins had changed or mov
 The router read the untouched nets' old wires as obstacles and routed every net again over them: 1,614,531
 violations at 30% of its first pass, against 23,854 at the end of the block's own first pass. It was stopped. The
 ECO stage now takes the wires off every signal net and routes from the global-route guides, renewed for the changed
-nets (commit 906c2b1); that version has not run on this database.
+nets (commit 906c2b1). That version was tried on this database with 4 threads and stopped at 30% of the route's
+first pass, with 7,989 violations against 7,573 at the same point of the block's own first route.
