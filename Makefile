@@ -6,7 +6,7 @@ PYTHON ?= python3
 export TMPDIR ?= /tmp
 
 .PHONY: all test test-function test-cases test-place test-early test-floorplan test-scan test-xcheck model cases clean \
-  signoff signoff-run signoff-scan signoff-final signoff-floorplan signoff-reserved signoff-coupling signoff-evidence signoff-margins
+  signoff signoff-handoff signoff-run signoff-scan signoff-final signoff-floorplan signoff-reserved signoff-coupling signoff-evidence signoff-margins
 
 all: place
 
@@ -64,12 +64,17 @@ test-scan: test-place
 
 # Sign-off: the flow to GDS and the hand-off views, the signoff command on
 # every check group and mode, and the project's own checks of the routed block
-SIGNOFF_CHECKS := signoff-run test-xcheck signoff-scan signoff-final signoff-floorplan signoff-reserved \
+SIGNOFF_CHECKS := signoff-handoff signoff-run test-xcheck signoff-scan signoff-final signoff-floorplan signoff-reserved \
   signoff-coupling signoff-evidence signoff-margins
 FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
 
-signoff: final handoff
+signoff: final
 	$(call run-checks,$(SIGNOFF_CHECKS),sign-off checks: )
+
+# The hand-off views and their checks, as one check among the others, so
+# that a failing view check does not stop the sign-off run
+signoff-handoff:
+	$(MAKE) --no-print-directory handoff
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from this run
 signoff-run:
