@@ -74,7 +74,7 @@ signoff: final
 # The hand-off views and their checks, as one check among the others, so
 # that a failing view check does not stop the sign-off run
 signoff-handoff:
-	$(MAKE) --no-print-directory handoff
+	$(MAKE) --no-print-directory -k handoff
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from this run
 signoff-run:
