@@ -89,3 +89,38 @@ reason = "scan flops and chains are added after synthesis, and the scan outputs 
 what = "unread_input"
 names = ["ahb_hburst", "ahb_hprot", "ahb_hmastlock"]
 reason = "the slave treats every beat of a burst as a single transfer, and protection and locking do not apply to its registers"
+
+# Clock-domain crossings of the AHB bridge (specification, section AHB bridge and
+# registers): a four-phase level handshake with held address and data
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_slave.bridge_request", "u_regs.bridge_acknowledge", "u_book.ready"]
+reason = "the bridge's request and acknowledge levels and the core's ready level, each through a two-flop synchronizer into the other clock's domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_reset_sync.sync_n"]
+modes = ["func"]
+reason = "the core reset is asserted asynchronously into the two-flop synchronizer, which releases it on core_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_slave.bridge_address", "u_ahb_slave.bridge_write", "u_ahb_slave.bridge_write_data"]
+reason = "held by the AHB slave from the request's rise until the acknowledge; the core reads them only once the synchronized request has risen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.bridge_read_data", "u_regs.bridge_error"]
+reason = "held by the core from the acknowledge's rise until the request falls; the AHB slave reads them only once the synchronized acknowledge has risen"
+
+# Constant and unread ports of the netlist
+[[allow]]
+what = "constant_output"
+names = ["evt_data[176]", "evt_data[177]", "evt_data[178]", "evt_data[183]"]
+reason = "zero in every event (interface specification, section Events): bits 178:176 are the zero field, and bit 183 is the top bit of the action code, which runs from 1 to 5"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "the slave answers NONSEQ and SEQ alike and IDLE and BUSY alike, so only htrans[1] is read"
