@@ -116,9 +116,11 @@ the first synthesis. They are recorded in the same form.
      - Sign-off extracts the M7 wires with the reserved neighbor tracks empty, so the coupling from the top level's
        buses on those tracks is not timed.
      - medium
-     - Still open. It needs an extraction and timing of a copy of the block with wires on every reserved track,
-       which is planned for the first full layout pass.
-     - None yet.
+     - Still open. ``make reserved-coupling`` extracts a copy of the routed block with a wire on every reserved
+       track and times setup at SS with that coupling doubled and hold at FF with it left out. On the closing build
+       the wires cost 6.3 ps of setup on the worst path and less than 0.5 ps of hold, but the block already misses
+       timing, so the case fails until it closes.
+     - ``make signoff-coupling``, which fails unless every case keeps non-negative slack with the wires.
    * - R14
      - With ``BANKS`` set to 20 after the first synthesis, bank and set are a remainder and a quotient of the 58-bit
        key by 20. The book builder computed them in the cycle that loads the parsed-message register, where a

@@ -62,10 +62,13 @@ runs the checks described below.
      - ``handoff_files.txt``, every file above with its size and the command that wrote it
      - ``handoff-list``
 
-The block is not routed yet, so none of these views exists for it. The targets were tried on the database after
-clock tree synthesis with ``HANDOFF_PARASITICS=placement``. The SPEF target refuses that database because it has no
-detailed route. Every SRAM timing figure in these views rests on the kit's typical-only macro Liberty and is an
-estimate.
+``make signoff`` builds every view from the routed block and runs their checks. On the closing build of the
+project's run record (``runs/signoff/closing_run.rst``, commit 50f8e02) every view was written; the SDC, budget,
+LEF and damaged-copy checks passed, and the timing-model check failed: the slow and fast models give ``evt_valid``
+and ``s_axis_tready`` a clock-to-output 37.6 and 30.1 ps (slow) shorter than the netlist with its SPEF. Time those
+two outputs flat, or add that margin, until it is mended. That block is not signed off, and its timing misses are
+listed in the README. Every SRAM timing figure in these views rests on the kit's typical-only macro Liberty and is
+an estimate.
 
 Parasitics
 ~~~~~~~~~~
@@ -189,8 +192,10 @@ Power
 The block's power pins are its M9 straps, ``VDD`` and ``VSS``. Signals use M2 to M7 and the grid uses M8 and M9.
 The block meets a static IR-drop limit of 3% of each rail (18.9 mV at 0.63 V) from its M9 pins down, taking each
 of the 20 order-table macros at 3 mW and each of the two subscription macros at 2 mW, 64 mW of macro load in all.
-Because the drops of the two levels add, the top level must meet its own share up to the M9 pins separately. The
-logic power comes from the workload run's activity once the routed block exists, and is not known yet.
+Because the drops of the two levels add, the top level must meet its own share up to the M9 pins separately. On the
+closing build the sign-off drop was 4.71% on VDD and 4.51% on VSS, over that limit, with bumps 60 um apart on each
+rail over the M9 straps; the block uses all of its 3% share and more until the grid is mended. The power on the
+workload run was 156.9 mW at SS, of which 136.7 mW are the macros' stated loads (an estimate).
 
 Scan
 ----
@@ -237,8 +242,8 @@ What the top level must budget
      - The top level's buses on every third M7 track, aligned as described above
 
 The port budgets are counted from the mean clock arrival at the block's port registers. The block's clock insertion
-delay, which the top level's tree must balance against the MAC and the neighbor, comes with the timing model and is
-not known yet.
+delay, which the top level's tree must balance against the MAC and the neighbor, comes with the timing model; on the
+closing build the mean register arrival of ``core_clk`` was 506.5 ps at SS and 322.8 ps at FF.
 
 Sign-off extracts the block's M7 wires with the reserved tracks empty, so the coupling from the top level's buses on
 those tracks is not in its timing. ``make reserved-coupling`` covers that case (review case R13) on a copy of the
@@ -251,5 +256,6 @@ second time with the opposite factor on the clock nets. All other coupling is ta
 ``build/handoff/coupling/report.txt`` lists the nets with M7 wire, which all lie beside a reserved track, every net
 coupled to the wires with its coupling and the change in its stage delay, and the worst setup and hold slack of each
 case. ``COUPLING_ODB`` names another routed database, and ``make coupling-window`` routes a window of the block
-after clock tree synthesis, with its whole clock tree, for a trial. The analysis has been run only on such a window,
-not yet on the routed block. Until it is, leave timing margin on the block's paths that run on M7 under your buses.
+after clock tree synthesis, with its whole clock tree, for a trial. On the closing build the wires cost 6.3 ps of setup at SS on the worst
+path and moved hold by less than 0.5 ps; 617 nets run 16,256 um of M7 beside a reserved track
+(``runs/signoff/r13_coupling.txt``). Leave that margin on the block's paths that run on M7 under your buses.

@@ -4,23 +4,29 @@ Runs
 Each row is a run that decided something. Slack is at the slow corner in functional mode. Rows before the clock
 tree use ideal clocks, so hold is not yet repaired or judged there. Area is the placed standard-cell area, macros left out.
 
-=======================  ==========================  ========  =======  ===================  ========  =====  ==========
-Run                      Stage reached               WNS (ps)  TNS      Hold                 Overflow  DRC    Area (um2)
-=======================  ==========================  ========  =======  ===================  ========  =====  ==========
-placement/placement      detailed placement, 16       +26.2     0        -13.4 ps, not fixed  0 (GR)    n/a    5,258
-                         banks, no scan
-placement/placement      detailed placement, 16       -0.3      -0.3     -14.4 ps, not fixed  n/a       n/a    n/a
-(scan run)               banks, scan
-placement/banks20        detailed placement, 20       +15.3     0        not judged           n/a       n/a    6,925
-                         banks, scan
-route/cts_route          clock tree and global        -61.3     -336.8   -21.1 SS, -37.9 FF   0 (GR)    n/a    8,630
-                         route, 20 banks
-route/clock_tree         clock tree (cloned gates,    -104.5    -16,994  +10.2 SS, +9.2 FF,   0 (GR)    n/a    n/a
-                         padded leaves) and global                      2,283 buffers
-                         route
-route/clock_tree         detailed route, fill, GDS    not       n/a      not judged           0         0      n/a
-                                                      judged                                           (DRT)
-=======================  ==========================  ========  =======  ===================  ========  =====  ==========
+::
+
+  =======================  ==========================  ========  =======  ===================  ========  =====  ==========
+  Run                      Stage reached               WNS (ps)  TNS      Hold                 Overflow  DRC    Area (um2)
+  =======================  ==========================  ========  =======  ===================  ========  =====  ==========
+  placement/placement      detailed placement, 16       +26.2     0        -13.4 ps, not fixed  0 (GR)    n/a    5,258
+                           banks, no scan
+  placement/placement      detailed placement, 16       -0.3      -0.3     -14.4 ps, not fixed  n/a       n/a    n/a
+  (scan run)               banks, scan
+  placement/banks20        detailed placement, 20       +15.3     0        not judged           n/a       n/a    6,925
+                           banks, scan
+  route/cts_route          clock tree and global        -61.3     -336.8   -21.1 SS, -37.9 FF   0 (GR)    n/a    8,630
+                           route, 20 banks
+  route/clock_tree         clock tree (cloned gates,    -104.5    -16,994  +10.2 SS, +9.2 FF,   0 (GR)    n/a    n/a
+                           padded leaves) and global                      2,283 buffers
+                           route
+  route/clock_tree         detailed route, fill, GDS    not       n/a      not judged           0         0      n/a
+                                                        judged                                           (DRT)
+  signoff/first_run        sign-off of the route        -260.3    -28,540  -54.0 SS, -46.3 FF   0         0      7,734
+                           above (b8c0080)                                                                (drc)
+  signoff/closing_run      clean checkout to GDS, ECO   -332.4    -6,442   -15.2 SS, -16.3 FF   0         34,261 7,703
+  (build B)                stage, sign-off (50f8e02)                                                      markers
+  =======================  ==========================  ========  =======  ===================  ========  =====  ==========
 
 Records:
 
@@ -33,3 +39,7 @@ Records:
 - ``floorplan/power_grid.rst``: the M5 straps on their tracks and the local stacks to M8 in place of M6 straps.
 - ``route/clock_tree.rst``: the clock tree from cloned gates and padded leaves, and the global route that followed.
 - ``rtl_freeze.rst``: the commit, cell count, bank count and die of the RTL freeze.
+- ``signoff/first_run.rst``: the first sign-off run on the routed block, its causes, and the trial of the ECO stage.
+- ``signoff/closing_run.rst``: the closing builds from a clean checkout, stage by stage, the ECO stage's effect, the
+  sign-off verdict and the project's own checks; ``signoff/margins.txt``, ``signoff/exit_evidence.txt`` and
+  ``signoff/r13_coupling.txt`` are written by ``make signoff`` on that build.
