@@ -1,15 +1,17 @@
 # Lumut-FH ECO stage on the routed database
 #
 # Reads the detailed route (5_3_fillcell.odb), times it on parasitics
-# extracted from its wires, repairs slew, capacitance, setup and hold with
-# sizing, buffers and hold cells, legalizes only what changed, routes the
-# block again in detail from its global-route guides (renewed for the
-# changed nets), and writes 5_route.odb and 5_route.sdc for the final
-# stage.
+# extracted from its wires, repairs slew, capacitance, setup and hold on
+# global-route parasitics with sizing, buffers and hold cells, legalizes
+# only what changed, routes the block again in detail from its global-route
+# guides (renewed for the changed nets), writes 5_route.odb and
+# 5_route.sdc for the final stage, and times the result on parasitics
+# extracted from the written database.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_1_grt.sdc
-source [file join [file dirname [info script]] timing_summary.tcl]
+set ::eco_dir [file dirname [file normalize [info script]]]
+source [file join $::eco_dir timing_summary.tcl]
 
 set block [ord::get_db_block]
 set spef $::env(RESULTS_DIR)/5_4_eco_before.spef
@@ -33,11 +35,15 @@ foreach net [$block getNets] {
 }
 puts "ECO: $renamed nets renamed apart from their driving instances"
 
-# Time the routed block on its own wires
-proc extract_routed { spef } {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
+# Time a routed database on its own wires
+# Extraction runs in a session of its own (flow/extract.tcl), on the
+# database as written to disk, since it rewrites the wires of the database
+# that it reads.
+proc extract_routed { odb spef } {
+  set script [file join $::eco_dir extract.tcl]
+  set ::env(LUMUT_EXTRACT_ODB) $odb
+  set ::env(LUMUT_EXTRACT_SPEF) $spef
+  exec $::env(OPENROAD_EXE) -no_splash -no_init -threads $::env(NUM_CORES) -exit $script >@ stdout 2>@ stderr
   read_spef $spef
 }
 
@@ -46,7 +52,17 @@ proc extract_routed { spef } {
 set ::clock_tree_built 1
 source $::env(LUMUT_SDC_FILE)
 unset_case_analysis [get_ports {scan_en test_mode}]
-extract_routed $spef
+# In shift mode the tester drives core_rst_n through the synchronizer's
+# bypass as an input on core_clk, with a minimum delay of zero at the mean
+# register clock arrival, so hold and removal from it count there. The
+# functional constraints leave them out, since there the reset is
+# asynchronous, and the closing build missed removal by 81.8 ps at SS and
+# hold by 40.8 ps at FF in shift mode. The repair takes the shift-mode
+# bound. The delay that this adds only postpones the reset's assertion in
+# function, whose set_max_delay of one period still holds.
+set_input_delay {*}$core_outside -min 0 [get_ports core_rst_n]
+unset_path_exceptions -hold -from [get_ports core_rst_n]
+extract_routed $::env(RESULTS_DIR)/5_3_fillcell.odb $spef
 report_corner_timing "ECO before"
 report_check_types -max_slew -max_capacitance -violators
 puts "ECO before: [count_cells hold*] hold buffers"
@@ -100,7 +116,19 @@ for { set chain 0 } { [set port [$block findBTerm "scan_in\[$chain\]"]] ne "NULL
 }
 puts "ECO: $scan_buffers scan inputs given a buffer"
 
-# Repair on the extracted parasitics, with the flow's cell list
+# Repair on the extracted parasitics, with estimates for what changes
+# The extracted parasitics cover only the nets that were routed. Nets that
+# the repair made had none (EST-0027, no wire load), so on them a BUFx2 was
+# left driving up to 54 fF of new wire, and the closing build's setup at SS
+# went from -156.7 ps before this stage to -332.4 ps at sign-off. With the
+# estimate source set to placement after the SPEF is read, the nets that
+# the repair makes or changes get a Steiner-tree estimate, and the others
+# keep their extracted parasitics: on the closing build's database the
+# first new buffers then came out as BUFx6f to BUFx16f on 10 to 22 fF of
+# estimated wire, against BUFx2 on none.
+est::set_parasitics_src placement
+report_corner_timing "ECO estimate"
+
 # The hold cells HB1 and HB2 are freed for the hold repair only. Freed
 # before repair_design, they served as its long-wire buffers: an HB1 drove
 # 77 um of new wire, and after the route the slew reached 1.1 ns and setup
@@ -134,12 +162,13 @@ check_placement
 
 # Count the nets whose pins changed or moved, then take the wires off
 # every signal net
-# A detailed route over the old wires of the untouched nets read them as
-# obstacles and rerouted every net over them: 1.6 million violations at
-# 30% of the first pass, against 24,000 in the whole first pass of the
-# block's own detailed route. The ECO's route therefore starts from the
-# global route's guides for every net, those of the changed nets renewed
-# by the incremental global route.
+# The first detailed route stops after two passes, so its wires still
+# carry that route's violations; they serve the extraction above. The
+# ECO's route therefore starts from the global route's guides for every
+# net, those of the changed nets renewed by the incremental global route.
+# (An earlier version rerouted only the changed nets, over old wires that
+# an extraction in the same session had rewritten: 1.6 million violations
+# at 30% of the first pass. The extraction now has its own session.)
 lassign [snapshot $block] insts_after nets_after
 set touched {}
 dict for {name state} $insts_after {
@@ -193,8 +222,11 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
-# Time the result on its own wires again
-extract_routed $::env(RESULTS_DIR)/5_4_eco_after.spef
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+
+# Time the result on its own wires again, from the database as written
+extract_routed $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/5_4_eco_after.spef
 report_corner_timing "ECO after"
 report_check_types -max_slew -max_capacitance -violators
 puts "ECO after: [count_cells hold*] hold buffers"
@@ -202,6 +234,3 @@ report_checks -path_delay max -scenes slow -group_path_count 5 -endpoint_path_co
   -fields {slew cap fanout} -format full_clock_expanded > $::env(REPORTS_DIR)/5_4_eco_worst_setup.rpt
 report_checks -path_delay min -scenes fast -group_path_count 5 -endpoint_path_count 1 \
   -fields {slew cap fanout} -format full_clock_expanded > $::env(REPORTS_DIR)/5_4_eco_worst_hold.rpt
-
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc

@@ -40,9 +40,14 @@ add_pdn_stripe -grid core -layer M5 -width 0.024 -spacing 5.352 -pitch 10.752 \
 
 # M8 and M9 mesh, M9 straps as the block's supply pins. Each M8 strap is
 # centred on an M6 track, so that the stacks' M6 pads stay on the grid.
-add_pdn_stripe -grid core -layer M8 -width 0.8 -spacing 3.552 -pitch 8.704 \
+# Both layers carry no signal, so their straps take 1.8 um of the deck's
+# 2 um maximum width. At 0.8 um (M8) and 1.6 um (M9) the closing build's
+# drop at SS was 4.71% on VDD, worst at the west edge 52 um from the
+# nearest VDD bump column, where the current spreads along M8 alone, and
+# 4.51% on VSS between two VSS bump columns under the clock root.
+add_pdn_stripe -grid core -layer M8 -width 1.8 -spacing 2.552 -pitch 8.704 \
   -offset [expr { 3.088 - 1.08 }]
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 8.4 -pitch 20.0 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.8 -spacing 8.2 -pitch 20.0 -offset 4.0
 
 # Connections
 add_pdn_connect -grid core -layers {M1 M2}
