@@ -137,7 +137,11 @@ set_dont_use $::env(DONT_USE_CELLS)
 set cells_before [llength [$block getInsts]]
 set hold_before [count_cells hold*]
 repair_design -verbose
-repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 200 -verbose
+# No buffer removal or insertion in the setup repair: with the incremental
+# global route open, removing a buffer stopped the stage (GRT-0703, no
+# segment at the pin), and the closing build's setup repair had inserted
+# none; sizing, Vt and pin swaps and cloning remain.
+repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 200 -skip_buffer_removal -skip_buffering -verbose
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_*}]
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 puts "ECO: [expr { [llength [$block getInsts]] - $cells_before }] cells added, [expr { [count_cells hold*] - $hold_before }] hold buffers"
