@@ -65,7 +65,7 @@ test-scan: test-place
 # Sign-off: the flow to GDS and the hand-off views, the signoff command on
 # every check group and mode, and the project's own checks of the routed block
 SIGNOFF_CHECKS := signoff-handoff signoff-run test-xcheck signoff-scan signoff-final signoff-floorplan signoff-reserved \
-  signoff-coupling signoff-evidence signoff-margins
+  signoff-gate-enables signoff-coupling signoff-evidence signoff-margins
 FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
 
 signoff: final
@@ -96,6 +96,10 @@ signoff-floorplan:
 # No routed M7 shape on a reserved track
 signoff-reserved:
 	$(MAKE) --no-print-directory reserved-tracks ROUTED_ODB=6_final.odb
+
+# No input port reaches a clock-gate enable in the same cycle
+signoff-gate-enables:
+	$(MAKE) --no-print-directory gate-enable-paths
 
 # Review case R13: the routed block's timing with a wire on every reserved M7 track
 signoff-coupling:

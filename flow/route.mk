@@ -37,7 +37,7 @@ DETAIL_ROUTE_INPUTS = $(FLOW_STAMPS)/global_route $(call settings,DETAIL_ROUTE_E
 ECO_INPUTS = $(FLOW_STAMPS)/detail_route $(call settings,ECO_HOLD_MARGIN DONT_USE) flow/eco.tcl flow/extract.tcl flow/timing_summary.tcl
 FINAL_INPUTS = $(FLOW_STAMPS)/eco flow/final_report.tcl
 
-.PHONY: cts global_route detail_route eco final reserved-tracks return-path routed-picture congestion-picture
+.PHONY: cts global_route detail_route eco final reserved-tracks return-path gate-enable-paths routed-picture congestion-picture
 
 cts: place
 	$(call run-stage,cts,$(CTS_INPUTS),$(FLOW_RESULTS)/4_cts.odb,do-4_1_cts do-4_cts)
@@ -70,6 +70,13 @@ reserved-tracks:
 # Worst return path from a bank macro in the routed block, at the slow corner
 return-path:
 	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/return_path.tcl RUN_LOG_NAME_STEM=return_path
+
+# Paths from the input ports to the clock-gate enables in the routed block,
+# at the slow corner; fails on any
+GATE_ENABLE_PINS ?=
+gate-enable-paths:
+	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/gate_enable_paths.tcl RUN_LOG_NAME_STEM=gate_enable_paths \
+	  GATE_ENABLE_PINS='$(GATE_ENABLE_PINS)'
 
 # Picture of the routed block from its GDS
 routed-picture: final
