@@ -7,16 +7,7 @@
 # GATE_ENABLE_PINS (default */ENA of every ICG cell) can be set to any
 # other pins to see the check fire.
 
-source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_final.odb 6_final.sdc
-set spef $::env(RESULTS_DIR)/6_final.spef
-if { ![file exists $spef] } {
-  utl::error FLW 80 "$spef is missing."
-}
-read_spef $spef
-set ::clock_tree_built 1
-source $::env(LUMUT_SDC_FILE)
-set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] final_timing.tcl]
 
 set block [ord::get_db_block]
 if { [info exists ::env(GATE_ENABLE_PINS)] && $::env(GATE_ENABLE_PINS) ne "" } {

@@ -4,16 +4,7 @@
 # reports the worst path from a bank macro's read port, for the
 # specification's return-stage budget.
 
-source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_final.odb 6_final.sdc
-set spef $::env(RESULTS_DIR)/6_final.spef
-if { ![file exists $spef] } {
-  utl::error FLW 70 "$spef is missing."
-}
-read_spef $spef
-set ::clock_tree_built 1
-source $::env(LUMUT_SDC_FILE)
-set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] final_timing.tcl]
 set banks [get_cells {u_book.gen_bank*.u_bank.u_macro}]
 if { [llength $banks] != 20 } {
   utl::error FLW 71 "Found [llength $banks] bank macros, not 20."
