@@ -40,6 +40,10 @@ Records:
 - ``route/clock_tree.rst``: the clock tree from cloned gates and padded leaves, and the global route that followed.
 - ``rtl_freeze.rst``: the commit, cell count, bank count and die of the RTL freeze.
 - ``signoff/first_run.rst``: the first sign-off run on the routed block, its causes, and the trial of the ECO stage.
+- ``placement/east_region.rst``: the event queue fenced into the east strip, and where it lies.
+- ``route/eco_stage.rst``: the ECO stage's missing patches and lost setup traced to their causes, the shift-mode reset
+  bound, the widened M8 and M9 straps, and a trial of an earlier SRAM clock.
+- ``signoff/gate_enable_paths.rst``: the paths from input ports to clock-gate enables.
 - ``signoff/closing_run.rst``: the closing builds from a clean checkout, stage by stage, the ECO stage's effect, the
   sign-off verdict and the project's own checks; ``signoff/margins.txt``, ``signoff/exit_evidence.txt`` and
   ``signoff/r13_coupling.txt`` are written by ``make signoff`` on that build.

@@ -113,3 +113,9 @@ clock-tree stage hangs each SRAM clock pin on the tap that brings its placement 
 median arrival; its estimates put the SRAM pins -3.6 to +51.6 ps from the register mean at SS, and the routed block
 reads them later still. An SRAM clock ahead of the registers would help the return stage and the hold at the macro
 inputs, and cost the request and write stages, which have about 400 ps of slack. It has not been tried.
+
+A trial of an earlier SRAM clock, at the clock-tree stage only: the same stage on build B's placement, with the SRAM
+pins' target 60 ps ahead of the registers' median (3 threads, placement estimates). The SRAM pins came out -59.4 to
++58.3 ps from the register mean at SS (build B: -3.5 to +51.6 ps), since some pins found no earlier tap within
+reach; the repair needed 1,929 hold buffers (build B: 2,257) and left setup at -56.9 ps at SS (build B: -62.9 ps).
+The change was not kept: the late pins, which bound the return stage, stayed late.

@@ -77,7 +77,8 @@ The sign-off command is
 It runs the flow to GDS, builds the hand-off views and checks them, runs `signoff run signoff/lumut_fh.toml` on every
 check group in both modes, and then the project's own checks of the routed block: the four-state reset check, a
 scan flush of the final netlist, SLVT share and utilization, outline, pins and their order, reserved M7 tracks,
-review case R13 (the top level's buses on the reserved tracks), the exit evidence and the integration margins. It
+no input port reaching a clock-gate enable, review case R13 (the top level's buses on the reserved tracks), the exit
+evidence and the integration margins. It
 ends with the number of checks passed and failed. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`.
 
 Other targets:
@@ -89,13 +90,16 @@ Other targets:
 | `make handoff` | the hand-off views in `build/handoff/views/`, with their checks |
 | `make reserved-coupling` | review case R13 on the final database, report in `build/handoff/coupling/report.txt` |
 | `make return-path` | the worst path from a bank macro of the routed block at SS |
+| `make gate-enable-paths` | every path from an input port to a clock-gate enable at SS; fails on any |
 | `make routed-picture`, `make placement-picture` | redraw the layout pictures |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make model` | runs both Murphi models, each within five minutes |
 
 `build/` is the only place that anything is written. Each flow stage is redone when the content of its inputs
 changes. The ECO stage (`flow/eco.tcl`) runs after detailed routing: it repairs slew, capacitance, setup and hold on
-parasitics extracted from the routed wires, legalizes only what changed and routes the block again from its guides.
+parasitics extracted from the routed wires (in a session of their own, `flow/extract.tcl`), with Steiner estimates
+for the nets that the repair makes or changes, legalizes only what changed and routes the block again from its
+guides. Its hold repair also sees the shift-mode bound on `core_rst_n`.
 
 ## Layout of the repository
 
