@@ -64,10 +64,10 @@ runs the checks described below.
 
 ``make signoff`` builds every view from the routed block and runs their checks. On the closing build of the
 project's run record (``runs/signoff/closing_run.rst``, commit 50f8e02) every view was written; the SDC, budget,
-LEF and damaged-copy checks passed, and the timing-model check failed: the slow and fast models give ``evt_valid``
-and ``s_axis_tready`` a clock-to-output 37.6 and 30.1 ps (slow) shorter than the netlist with its SPEF. Time those
-two outputs flat, or add that margin, until it is mended. That block is not signed off, and its timing misses are
-listed in the README. Every SRAM timing figure in these views rests on the kit's typical-only macro Liberty and is
+LEF and damaged-copy checks passed, and the timing-model check failed: the slow and fast models gave ``evt_valid``
+and ``s_axis_tready`` a clock-to-output 37.6 and 30.1 ps (slow) longer than the netlist with its SPEF. The cause was
+the output pins' capacitance in the model (below); with it cleared, the same build's models passed the check at SS
+and FF. That block is not signed off, and its timing misses are listed in the README. Every SRAM timing figure in these views rests on the kit's typical-only macro Liberty and is
 an estimate.
 
 Parasitics
@@ -88,7 +88,11 @@ are propagated, so the arcs include the block's clock insertion delay.
 wire's resistance times the load. On the clock-tree database that made the model up to 24 ps optimistic at 10 fF.
 The target therefore times the netlist again at every load of the model's tables and rewrites those tables from the
 measured arrivals and slews. These tables have no clock slew index, and they are measured with a 20 ps slew at the
-clock ports.
+clock ports. They are measured with the port's own net in the SPEF and the load set on the port, so they already hold
+that net; the rewritten outputs therefore get a pin capacitance of zero, since a reader adds an output pin's
+capacitance to the load. ``write_timing_model`` gives an output the capacitance of its net, which on the closing build
+was 9.7 fF at ``evt_valid`` (its buffer stood 113 um from the pin) and up to 48 fF at ``scan_out[6]``, and made the
+model 37.6 ps slower than the netlist there.
 
 You must allow for three limits of the models when you time the top level:
 

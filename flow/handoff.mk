@@ -92,7 +92,7 @@ $(HANDOFF_WORK)/model_%.sdc: $(HANDOFF_ARRIVALS) $(HANDOFF_SCRIPTS)/integration_
 
 # Timing model by corner, each in a session with only that corner's Liberty
 $(HANDOFF_VIEWS)/lumut_fh_%.lib: $(HANDOFF_ODB) $(HANDOFF_WORK)/model_%.sdc $(HANDOFF_SCRIPTS)/liberty.tcl \
-  $(HANDOFF_PARASITIC_FILES)
+  $(HANDOFF_SCRIPTS)/output_tables.py $(HANDOFF_PARASITIC_FILES)
 	$(HANDOFF_RUN) RUN_SCRIPT=$(HANDOFF_SCRIPTS)/liberty.tcl RUN_LOG_NAME_STEM=liberty_$* \
 	  HANDOFF_CORNER=$* HANDOFF_SDC=$(HANDOFF_WORK)/model_$*.sdc HANDOFF_LIBERTY=$@
 

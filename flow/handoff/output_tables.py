@@ -9,6 +9,7 @@ PIN = re.compile(r'^\s*pin\("([^"]+)"\)\s*\{')
 TABLE = re.compile(r'^(\s*)(cell_rise|cell_fall|rise_transition|fall_transition)\(\w+\)\s*\{')
 INDEX = re.compile(r'index_1\("([^"]+)"\)')
 VALUES = re.compile(r'^(\s*values\(")([^"]+)("\);.*)$')
+CAPACITANCE = re.compile(r'^(\s*capacitance\s*:\s*)([0-9.eE+-]+)\s*;')
 
 
 def output_arcs(lines):
@@ -92,12 +93,36 @@ def patch(library, measured_path, output):
             table = None
     outputs = {port for port, load in measured}
     skipped = (skipped & outputs) - patched_pins
+
+    # The measured tables hold the port's own net: they were timed with
+    # its wire and the load set on the port. A reader adds an output pin's
+    # capacitance to the load, so a rewritten output keeps none; with the
+    # 9.7 fF of evt_valid's net the model read 37.6 ps slower than the
+    # netlist at SS.
+    cleared = []
+    pin = None
+    for number, line in enumerate(lines):
+        found = PIN.match(line)
+        if found:
+            pin = found.group(1)
+            continue
+        found = CAPACITANCE.match(line)
+        if found and pin in patched_pins:
+            cleared.append((float(found.group(2)), pin))
+            lines[number] = found.group(1) + "0.0000;"
+            pin = None
     with open(output, "w") as file:
         file.write("\n".join(lines))
     print(f"Output tables: {len(patched_pins)} outputs rewritten from the netlist, {len(skipped)} left as written "
           f"({', '.join(sorted(skipped)[:4])}{' ...' if len(skipped) > 4 else ''})")
+    if cleared:
+        largest, largest_pin = max(cleared)
+        print(f"Output tables: pin capacitance cleared on {len(cleared)} outputs, largest {largest:.4f} fF "
+              f"({largest_pin})")
     if not patched_pins:
         sys.exit("Output tables: no output rewritten")
+    if len(cleared) != len(patched_pins):
+        sys.exit(f"Output tables: {len(patched_pins)} outputs rewritten but {len(cleared)} pin capacitances found")
 
 
 def main():
