@@ -197,9 +197,10 @@ The block's power pins are its M9 straps, ``VDD`` and ``VSS``. Signals use M2 to
 The block meets a static IR-drop limit of 3% of each rail (18.9 mV at 0.63 V) from its M9 pins down, taking each
 of the 20 order-table macros at 3 mW and each of the two subscription macros at 2 mW, 64 mW of macro load in all.
 Because the drops of the two levels add, the top level must meet its own share up to the M9 pins separately. On the
-closing build the sign-off drop was 4.71% on VDD and 4.51% on VSS, over that limit, with bumps 60 um apart on each
-rail over the M9 straps; the block uses all of its 3% share and more until the grid is mended. The power on the
-workload run was 156.9 mW at SS, of which 136.7 mW are the macros' stated loads (an estimate).
+release 1.0 build (``runs/signoff/release_run.rst``) the sign-off drop was 3.99% on VDD and 4.25% on VSS, over that
+limit, with bumps 60 um apart on each rail over the M9 straps; the block uses all of its 3% share and more until the
+grid is mended. The power on the workload run was 160.2 mW at SS, most of it the macros' stated loads (an
+estimate).
 
 Scan
 ----
@@ -247,7 +248,7 @@ What the top level must budget
 
 The port budgets are counted from the mean clock arrival at the block's port registers. The block's clock insertion
 delay, which the top level's tree must balance against the MAC and the neighbor, comes with the timing model; on the
-closing build the mean register arrival of ``core_clk`` was 506.5 ps at SS and 322.8 ps at FF.
+release 1.0 build the mean arrival of ``core_clk`` at the port registers was 534.4 ps at SS and 344.3 ps at FF.
 
 Sign-off extracts the block's M7 wires with the reserved tracks empty, so the coupling from the top level's buses on
 those tracks is not in its timing. ``make reserved-coupling`` covers that case (review case R13) on a copy of the
@@ -260,6 +261,6 @@ second time with the opposite factor on the clock nets. All other coupling is ta
 ``build/handoff/coupling/report.txt`` lists the nets with M7 wire, which all lie beside a reserved track, every net
 coupled to the wires with its coupling and the change in its stage delay, and the worst setup and hold slack of each
 case. ``COUPLING_ODB`` names another routed database, and ``make coupling-window`` routes a window of the block
-after clock tree synthesis, with its whole clock tree, for a trial. On the closing build the wires cost 6.3 ps of setup at SS on the worst
-path and moved hold by less than 0.5 ps; 617 nets run 16,256 um of M7 beside a reserved track
+after clock tree synthesis, with its whole clock tree, for a trial. On the release 1.0 build the wires cost 1.5 ps
+of setup at SS and 6.1 ps of hold at FF on the worst paths; 795 nets run 18,540 um of M7 beside a reserved track
 (``runs/signoff/r13_coupling.txt``). Leave that margin on the block's paths that run on M7 under your buses.

@@ -537,6 +537,48 @@ In the placed design at 20 banks, with ideal clocks, the worst return path start
 buffer, two AO22 and AO221 levels of its half and two OR4 levels of the final select, and meets the slow corner with
 about 20 ps to spare before any clock skew.
 
+Routed at 20 banks, the release 1.0 build (run record ``runs/signoff/release_run.rst``, ``make return-path`` on its
+final database, SS with its derates) misses this budget on the worst return path, from bank 1 to
+``u_book.match_word[42]``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Planned, ps
+     - Routed, ps
+   * - Clock period, less uncertainty
+     - 828
+     - 828.3
+   * - Clock at the macro against the capturing register
+     - 0
+     - +85.4 (603.0 against 517.6), less 27.8 of common-path pessimism removed
+   * - Macro clock to output
+     - 240
+     - 239.8
+   * - Wire and repeaters from the bank
+     - 250
+     - 62.0 in a BUFx3 and a BUFx12f; the BUFx12f drives 60.3 fF of wire
+   * - Bank select and reduction within a half
+     - 100
+     - 400.8 in one AO221x1, whose input slew at the end of that wire is 745.7 ps
+   * - Halves meeting in the channel
+     - 50
+     - 104.2 (OR4x1)
+   * - Final reduction in the spine
+     - 50
+     - 165.8 (a BUFx2 and an OR4x1)
+   * - Capture flop setup
+     - 40
+     - 18.7
+   * - Slack
+     - +55 (with the 43 ps derate)
+     - -220.6
+
+The wire from the bank is one buffered net of about 60 fF, so its delay shows as the slew into the first reduction
+gate; the reduction gates are single-strength, and the bank's clock pin arrives after the register that captures
+its data.
+
 Hold
 ~~~~
 

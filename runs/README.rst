@@ -26,6 +26,8 @@ tree use ideal clocks, so hold is not yet repaired or judged there. Area is the 
                            above (b8c0080)                                                                (drc)
   signoff/closing_run      clean checkout to GDS, ECO   -332.4    -6,442   -15.2 SS, -16.3 FF   0         34,261 7,703
   (build B)                stage, sign-off (50f8e02)                                                      markers
+  signoff/release_run      clean checkout of f60d81f    -220.6    -6,533   +12.6 SS, -9.8 FF    0         0      7,809
+  (release 1.0)            to GDS, ECO stage, sign-off
   =======================  ==========================  ========  =======  ===================  ========  =====  ==========
 
 Records:
@@ -44,6 +46,8 @@ Records:
 - ``route/eco_stage.rst``: the ECO stage's missing patches and lost setup traced to their causes, the shift-mode reset
   bound, the widened M8 and M9 straps, and a trial of an earlier SRAM clock.
 - ``signoff/gate_enable_paths.rst``: the paths from input ports to clock-gate enables.
+- ``signoff/release_run.rst``: release 1.0, one ``make signoff`` from a clean checkout of f60d81f, stage by stage,
+  its sign-off verdict and the project's own checks; ``signoff/margins.txt``, ``signoff/exit_evidence.txt`` and
+  ``signoff/r13_coupling.txt`` are now written by that run.
 - ``signoff/closing_run.rst``: the closing builds from a clean checkout, stage by stage, the ECO stage's effect, the
-  sign-off verdict and the project's own checks; ``signoff/margins.txt``, ``signoff/exit_evidence.txt`` and
-  ``signoff/r13_coupling.txt`` are written by ``make signoff`` on that build.
+  sign-off verdict and the project's own checks.

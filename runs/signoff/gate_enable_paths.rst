@@ -23,3 +23,7 @@ The ingress data register (``rtl/lumut_ingress.sv``) is clocked through ``u_inpu
 the port's 340 ps budget reaches the gate in the same cycle, through the clone buffers only. The paths meet
 timing with 133.7 ps to spare, but the rule is not met; a change of the ingress register (a free-running first
 stage, or an enable taken from a registered valid) is an RTL change after the freeze and has not been made.
+
+On the release 1.0 build (``runs/signoff/release_run.rst``), run from a later commit's script on that build's final
+database: 781 enable pins, 233 input ports, the same 20 paths from ``s_axis_tvalid``, slack +104.2 to +177.7 ps at
+SS; the target failed.

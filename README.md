@@ -9,44 +9,54 @@ in ASAP7 at a core clock of 1.171875 GHz, with 22 SRAM macros (20 order-table ba
 
 <img src="runs/signoff/lumut_fh_routed.png" alt="Routed slice, 20 banks" width="360">
 
-The picture is the routed block of build B in `runs/signoff/closing_run.rst`, drawn from its GDS (M2 to M7 and the
-macro outlines): the front end against the west pins, the subscription column, bank columns with their channels,
-the spine with the update unit, and the event queue in the east.
+The picture is the routed block of release 1.0 (`runs/signoff/release_run.rst`), drawn from its GDS (M2 to M7 and
+the macro outlines): the front end against the west pins, the subscription column, bank columns with their
+channels, the spine with the update unit, and the event queue in the east.
 
-**The design is not signed off.** The closing `signoff run` (build B of `runs/signoff/closing_run.rst`, commit
-50f8e02) ended in SIGNOFF FAIL with 20 checks passed. The misses, each in `signoff/pending`:
+**The design is not signed off.** Release 1.0 is commit f60d81f: `make signoff NUM_CORES=12 SIGNOFF_ARGS="--record
+-j 8"` from a clean checkout of that commit (`runs/signoff/release_run.rst`) ended in SIGNOFF FAIL, with 20 checks
+passed. The misses:
 
-- setup -332.4 ps at SS and hold -16.3 ps at FF in func mode; hold and removal on `core_rst_n` in shift mode;
-- 201 pins over the slew limit and one over the capacitance limit;
-- port-register skew 75.7 ps (limit 42.7 ps) and clock-pin slew 79.3 ps at TT (limit 60 ps);
-- static IR drop 4.71% on VDD and 4.51% on VSS (limit 3%);
-- routing, DRC and LVS markers after the ECO stage's route, which the route without that stage did not have.
+- setup -220.6 ps at SS, -79.3 ps at TT and -3.0 ps at FF in func mode; hold -9.8 ps at FF at a bank's write data in
+  both modes; the `evt_data` output budget by 19.9 ps at SS;
+- 138 pins over the slew limit at SS;
+- port-register skew 75.4 ps (limit 42.7 ps) and clock-pin slew 70.4 ps at TT (limit 60 ps);
+- static IR drop 3.99% on VDD and 4.25% on VSS (limit 3%);
+- the release commit's pending list still held five rows (routing, drc, lvs, capacitance and shift-mode removal)
+  for misses that this build no longer has, and the command fails a row under which nothing fails: routing, DRC and
+  LVS are otherwise clean. `signoff/pending` has since been brought to this build.
 
-The project's own hand-off model check and review case R13 also fail (see Status). No release has been made.
+The project's own hand-off model check and review case R13 also failed in that run (see Status); the model check
+was mended after the release.
 
 ## Targets and results
 
-| Target | Specification | Result | Run and commit |
+Every figure is from the release 1.0 run (`runs/signoff/release_run.rst`, commit f60d81f) unless a row says
+otherwise.
+
+| Target | Specification | Result | Source |
 |---|---|---|---|
-| Core clock, every mode and corner | 853.333 ps, no negative slack | setup -332.4 ps SS, -101.0 ps FF; hold -15.2 ps SS, -16.3 ps FF (func) | signoff `slack`, build B, 50f8e02 |
-| Lookup latency to the farthest bank | at most 7 cycles | 5 cycles at bank 0 (the farthest from the die centre) in RTL and on the final netlist; 6 for the insert of a replace | signoff `bench` and `gatesim`, build B, 50f8e02 (`runs/signoff/exit_evidence.txt`) |
-| Sustained 100 Gb/s feed of minimum-length A, E, D | no backpressure, events match the model | 102.03 Gb/s, 0 backpressure cycles, 5,901 of 5,901 events on the final netlist from four start states | signoff `gatesim`, build B, 50f8e02 |
-| Every bench run on RTL and netlists | BENCH PASS | 16 of 16 on RTL, 24 of 24 on the synthesized and final netlists | signoff `bench`, `gatesim`, build B, 50f8e02 |
-| Mutants | 85% of 30, 70% of 20 in control logic | 96.7%, 100% (survivor 30 listed) | signoff `mutants`, build B, 50f8e02 |
-| RTL coverage | 90% of lines and branches | 97.9% of lines, 96.8% of branches, no exclusion | signoff `coverage`, build B, 50f8e02 |
-| Equivalence, RTL match, structure, crossings | pass | pass | signoff, build B, 50f8e02 |
-| Scan chains | 15 core and 1 fabric chain, every flop | 16 chains (617 flops in each core chain), flushed clean on the final netlist | `make signoff-scan`, build B, 50f8e02 |
-| Cells | at most 1.5 x 100,000 | 37,010 after synthesis, 51,049 placed | signoff `size`, `placement`, build B, 50f8e02 |
-| Outline | die at most 143,505 um2 | 393.120 x 365.040 um, 143,505 um2 | signoff `goals`, build B, 50f8e02 |
-| SLVT share | at most 32% of cells | 7.8% | `make signoff-final`, build B, 50f8e02 |
-| Clock tree, core_clk | mean insertion at most 350 ps, spread at most 50 ps (SS) | 524.8 ps, 102.1 ps after repair (flow estimate); 506.5 ps mean in sign-off | `runs/signoff/closing_run.rst`, build B, 50f8e02 |
-| Port-register skew | 5% of the period, 42.7 ps | 75.7 ps at SS | signoff `clocks`, build B, 50f8e02 |
-| Hold buffers | fewer than 3,000 | 2,650 | ECO stage log, build B, 50f8e02 |
-| Static IR drop | at most 3% per rail | 4.71% VDD, 4.51% VSS | signoff `ir`, build B, 50f8e02 |
-| Power on the workload | reported | 156.9 mW at SS, 136.7 mW of it the macros' stated loads | signoff `power`, build B, 50f8e02 |
-| Reserved M7 tracks | every third track empty | no routed shape and no abstract shape on any of the 2,048 | `make signoff-reserved`, hand-off LEF check, build B, 50f8e02 |
-| Routed wire length | reported | 1,611,003 um; M6 394,406 um, M7 16,229 um | signoff `routing` figures, build B, 50f8e02 |
-| DRC, LVS, routing rules | clean, no class beyond a stock block's | 34,261 DRC markers (V1.M2.EN.2, M2/M3 corner spacing), 11 shapes missing from the GDS, 47,259 routing markers | signoff, build B, 50f8e02 |
+| Core clock, every mode and corner | 853.333 ps, no negative slack | setup -220.6 ps SS, -79.3 ps TT, -3.0 ps FF; hold +12.6 ps SS, -9.8 ps FF (func) | signoff `slack` |
+| Port budgets | as in the specification | `evt_data` output -19.9 ps at SS (19 of 224 outputs); the other ports met | signoff `slack` |
+| Lookup latency to the farthest bank | at most 7 cycles | 5 cycles at bank 0 (the farthest from the die centre) in RTL and on the final netlist; 6 for the insert of a replace | signoff `bench` and `gatesim` (`runs/signoff/exit_evidence.txt`) |
+| Sustained 100 Gb/s feed of minimum-length A, E, D | no backpressure, events match the model | 102.03 Gb/s, 0 backpressure cycles, 5,901 of 5,901 events on the final netlist from four start states | signoff `gatesim` |
+| Every bench run on RTL and netlists | BENCH PASS | 16 of 16 on RTL, 24 of 24 on the synthesized and final netlists | signoff `bench`, `gatesim` |
+| Mutants | 85% of 30, 70% of 20 in control logic | 96.7%, 100% (survivor 30 listed) | signoff `mutants` |
+| RTL coverage | 90% of lines and branches | 97.87% of lines, 96.85% of branches, no exclusion | signoff `coverage` |
+| Equivalence, RTL match, structure, crossings | pass | pass | signoff |
+| Scan chains | 15 core and 1 fabric chain, every flop | 16 chains (617 flops in each core chain), flushed clean on the final netlist | `make signoff-scan` |
+| Cells | at most 1.5 x 100,000 | 37,010 after synthesis (34,433 without buffers and ties), 51,394 routed | signoff `size`, `make signoff-final` |
+| Outline | die at most 143,505 um2 | 393.120 x 365.040 um, 143,505 um2 | signoff `goals` |
+| SLVT share | at most 32% of cells | 5.3% | `make signoff-final` |
+| Clock tree, core_clk | mean insertion at most 350 ps, spread at most 50 ps (SS) | 545.7 ps, 134.2 ps after repair (flow estimate) | clock-tree stage log |
+| Port-register skew | 5% of the period, 42.7 ps | 75.4 ps at SS | signoff `clocks` |
+| Clock-pin slew | 60 ps | 70.4 ps at TT (2 pins) | signoff `clocks` |
+| Hold buffers | fewer than 3,000 | 2,875 (808 on scan paths after the tree) | `make signoff-final`, clock-tree stage log |
+| Static IR drop | at most 3% per rail | 3.99% VDD, 4.25% VSS | signoff `ir` |
+| Power on the workload | reported | 160.2 mW at SS | signoff `power` |
+| Reserved M7 tracks | every third track empty | no routed shape and no abstract shape on any of the 2,048 | `make signoff-reserved`, hand-off LEF check |
+| Routed wire length | reported | 1,613,919 um; M6 405,073 um, M7 18,504 um | ECO stage log |
+| DRC, LVS, routing rules | clean, no class beyond a stock block's | no DRC marker from 258 rules, no routing rule violation, no open or short, no shape missing from the GDS | signoff `drc`, `lvs`, `routing` |
 
 ## Tools
 
@@ -120,6 +130,10 @@ guides. Its hold repair also sees the shift-mode bound on `core_rst_n`.
 
 ## Status
 
+Release 1.0 is commit f60d81f, with the verdict SIGNOFF FAIL from `make signoff` on a clean checkout of that commit
+(`runs/signoff/release_run.rst`). Later commits change records, checks and the hand-off model; they have not had a
+`make signoff` of their own.
+
 Closed:
 
 - The specification, the interface specification and the design review, with the Murphi models of the order
@@ -128,23 +142,26 @@ Closed:
   queue as a ring, 1af26fe and 1e9d66f), with the reference model, the generated cases and the testbench.
 - The flow from a clean checkout to GDS, the ECO stage, the hand-off views and `make signoff`, which runs the
   sign-off command and the project's own checks and goes on after a failing check.
-- The sign-off configuration's crossing, structure and power entries, with which crossings, structure, equiv,
-  rtl, gatesim and power pass on the routed block.
+- Routing, DRC and LVS of the routed block: no marker, once the ECO stage no longer extracts in its own session
+  (`runs/route/eco_stage.rst`).
+- Hold and removal on `core_rst_n` in shift mode, and the capacitance limit.
+- The hand-off timing models against the netlist: after commit e41337f they pass at SS, FF and TT on the closing
+  build's views (run on that build, not on the release build).
 
 Open:
 
-- Timing, slew and the routing, DRC and LVS markers: the ECO stage (`flow/eco.tcl`) sized its new buffers with no
-  wire (EST-0027), which took setup at SS from -156.7 ps before it to -332.4 ps after it, and its full route is the
-  first suspect for the markers that the route without it did not have (`runs/signoff/closing_run.rst`).
-- The clock tree: 524.8 ps mean insertion and 102.1 ps spread at SS against 350 and 50 ps, and the event queue's
-  gated entries arrive up to 76 ps after the mean, which breaks the port-register skew limit.
-- Static IR drop, 4.7% per rail against 3%: the grid was not changed in this pass.
-- The hand-off timing models give `evt_valid` and `s_axis_tready` a clock-to-output up to 37.6 ps shorter than the
-  netlist's; the other views and checks pass.
-- Review case R13: the reserved-track wires cost 6.3 ps of setup at SS on the worst path; the check fails because
-  the block already misses timing (`runs/signoff/r13_coupling.txt`).
-- Build B is a copy of the clean checkout's build with its ECO stage and later run again, not a single `make
-  signoff` from a clean checkout of one commit, so no release has been made.
+- Setup at SS, -220.6 ps on the return stage: the ECO's `repair_design` buffers long nets on Steiner estimates that
+  fall short of their routes (a BUFx12f drives 60.3 fF, with 745.7 ps of slew at its load), and the SRAM clock pins
+  arrive up to 85 ps after the registers that capture their data. 138 slew misses share the first cause.
+- The clock tree: 545.7 ps mean insertion and 134.2 ps spread at SS against 350 and 50 ps; the event queue's gated
+  entries break the port-register skew limit (75.4 ps against 42.7 ps), and two of its registers hang on a trunk
+  net far from its driver (clock-pin slew 70.4 ps at TT).
+- Static IR drop, 3.99% and 4.25% against 3% (the closing build, before the M8 and M9 straps were widened, had 4.71%
+  and 4.51%); the rest is local, under the clock root buffers and the west-edge port and clock buffers.
+- `s_axis_tvalid` reaches the ingress register's clock-gate enable in the same cycle (`make gate-enable-paths`
+  fails on it; `runs/signoff/gate_enable_paths.rst`); the fix is an RTL change that has not been made.
+- Review case R13: the reserved-track wires cost 1.5 ps of setup at SS and 6.1 ps of hold at FF on the worst paths;
+  the check fails because the block already misses timing (`runs/signoff/r13_coupling.txt`).
 - One mutant survives (survivor 30, a lost reset of the ingress's header-truncation pulse); by reasoning it is
   equivalent, since the reset lasts at least two cycles outside test mode, but no proof was made.
 - The ingress-to-neighbor reset: the event link carries no sign of a core reset, so the neighbor must be reset with
