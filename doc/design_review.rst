@@ -117,9 +117,11 @@ the first synthesis. They are recorded in the same form.
        buses on those tracks is not timed.
      - medium
      - Still open. ``make reserved-coupling`` extracts a copy of the routed block with a wire on every reserved
-       track and times setup at SS with that coupling doubled and hold at FF with it left out. On the closing build
-       the wires cost 6.3 ps of setup on the worst path and less than 0.5 ps of hold, but the block already misses
-       timing, so the case fails until it closes.
+       track and times setup at SS with that coupling doubled and hold at FF with it left out. On the release 1.0
+       build (``runs/signoff/release_run.rst``) the wires cost 1.5 ps of setup at SS and 6.1 ps of hold at FF on
+       the worst paths, and the block already misses timing without them (-221.3 ps setup and -9.3 ps hold in this
+       analysis), so the case fails until it closes. 795 nets run 18,540 um
+       of M7 beside a reserved track.
      - ``make signoff-coupling``, which fails unless every case keeps non-negative slack with the wires.
    * - R14
      - With ``BANKS`` set to 20 after the first synthesis, bank and set are a remainder and a quotient of the 58-bit

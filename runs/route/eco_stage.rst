@@ -119,3 +119,9 @@ pins' target 60 ps ahead of the registers' median (3 threads, placement estimate
 +58.3 ps from the register mean at SS (build B: -3.5 to +51.6 ps), since some pins found no earlier tap within
 reach; the repair needed 1,929 hold buffers (build B: 2,257) and left setup at -56.9 ps at SS (build B: -62.9 ps).
 The change was not kept: the late pins, which bound the return stage, stayed late.
+
+A trial of moving each port's buffer to its pin in the ECO stage, before its repair, on build B's first route
+(3 threads): 58 buffers moved, 1,106 cells changed, the route clean after six passes. The nets behind the moved
+buffers kept their extracted parasitics, which the move had made stale, so the repair did not buffer them; after
+the route the slew at ``scan_out_buffer_0/A`` was 1,088.6 ps and setup -293.1 ps at SS. The change was not kept; the
+timing model's error at ``evt_valid`` was mended in the model instead (output pins without capacitance).

@@ -98,7 +98,8 @@ Check                     Result  Figures
 signoff-handoff           fail    every view written; SDC and budget checks 0 beyond 0.5 ps; LEF and damaged
                                   copies pass; the timing models miss by 30.4 to 38.4 ps at ``evt_valid`` and
                                   ``s_axis_tready`` (slow), and by 6.4 to 8.4 ps at two AHB outputs, the output
-                                  pins' capacitance counted twice (mended after the release, commit e41337f)
+                                  pins' capacitance counted twice; with commit e41337f the same views pass
+                                  at SS, FF and TT (30 slacks each, none beyond 5 ps)
 signoff-run               fail    SIGNOFF FAIL, above
 test-xcheck               pass    no control output unknown after reset (Icarus, four-state)
 signoff-scan              pass    16 chains flushed on the final netlist

@@ -27,7 +27,7 @@ passed. The misses:
   LVS are otherwise clean. `signoff/pending` has since been brought to this build.
 
 The project's own hand-off model check and review case R13 also failed in that run (see Status); the model check
-was mended after the release.
+was mended after the release and passes on that build's views.
 
 ## Targets and results
 
@@ -145,8 +145,9 @@ Closed:
 - Routing, DRC and LVS of the routed block: no marker, once the ECO stage no longer extracts in its own session
   (`runs/route/eco_stage.rst`).
 - Hold and removal on `core_rst_n` in shift mode, and the capacitance limit.
-- The hand-off timing models against the netlist: after commit e41337f they pass at SS, FF and TT on the closing
-  build's views (run on that build, not on the release build).
+- The hand-off timing models against the netlist: with commit e41337f, `make handoff-check-liberty` on the release
+  build's views passes at SS, FF and TT (30 slacks each, none beyond 5 ps); the release commit's models had failed
+  by up to 38.4 ps at `evt_valid`.
 
 Open:
 
