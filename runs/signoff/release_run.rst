@@ -84,6 +84,11 @@ clocks           open    port skew 75.4 ps at SS against 42.7 ps (134 of 1,661 p
 electrical       fail    138 pins over the slew limit at SS (worst 835.7 ps); no capacitance miss
 ===============  ======  =====================================================================================
 
+``signoff run signoff/lumut_fh.toml -j 8`` of commit 1577142's checkout (its pending list brought to this build,
+its ``runs/signoff.csv`` recorded by the run above), on this build's ``1_2_yosys.v``, ``6_final.odb`` and
+``6_final.gds``, ended in **SIGNOFF OPEN**: 24 checks passed, routing, drc and lvs among them, and ir, slack, clocks
+and electrical open, every failed item on the pending list.
+
 The lock check was not applicable in this run, since the clone had no lock folder beside it; ``make test`` compares
 the lock in the project's own checkout.
 

@@ -24,7 +24,9 @@ passed. The misses:
 - static IR drop 3.99% on VDD and 4.25% on VSS (limit 3%);
 - the release commit's pending list still held five rows (routing, drc, lvs, capacitance and shift-mode removal)
   for misses that this build no longer has, and the command fails a row under which nothing fails: routing, DRC and
-  LVS are otherwise clean. `signoff/pending` has since been brought to this build.
+  LVS are otherwise clean. `signoff/pending` has since been brought to this build: `signoff run` of commit 1577142's
+  configuration on the release build's final database ends in SIGNOFF OPEN, with 24 checks passed and ir, slack,
+  clocks and electrical open, every failed item on the pending list.
 
 The project's own hand-off model check and review case R13 also failed in that run (see Status); the model check
 was mended after the release and passes on that build's views.
