@@ -1,12 +1,12 @@
 # Lumut-FH ECO stage on the routed database
 #
 # Reads the detailed route (5_3_fillcell.odb), times it on parasitics
-# extracted from its wires, repairs slew, capacitance, setup and hold on
-# global-route parasitics with sizing, buffers and hold cells, legalizes
-# only what changed, routes the block again in detail from its global-route
-# guides (renewed for the changed nets), writes 5_route.odb and
-# 5_route.sdc for the final stage, and times the result on parasitics
-# extracted from the written database.
+# extracted from its wires, repairs slew, capacitance, setup and hold there
+# (Steiner estimates for the nets that it changes) with sizing, buffers and
+# hold cells, legalizes only what changed, routes every net globally and
+# then in detail again, writes 5_route.odb and 5_route.sdc for the final
+# stage, and times the result on parasitics extracted from the written
+# database.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_1_grt.sdc
@@ -85,7 +85,6 @@ proc snapshot { block } {
 
 remove_fillers
 lassign [snapshot $block] insts_before nets_before
-global_route -start_incremental
 
 # Buffer each scan input at its pin
 # The scan chains are stitched after the ports were buffered, so some
@@ -144,6 +143,54 @@ repair_design -verbose
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 200 -skip_buffer_removal -skip_buffering -verbose
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_*}]
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+
+# Mend the hold endpoints that the repair left
+# The repair stops with RSZ-0064 where a buffer at the driver would delay
+# other loads too: the closing build kept -10.2 ps at FF on bank 9's
+# wd_in[207], whose inverter drives six banks. A delay cell goes in front
+# of each such load pin alone, where the pin's setup slack at SS allows it.
+proc mend_hold { block margin setup_reserve rounds } {
+  set mended 0
+  set cell [lindex [get_lib_cells HB1xp67_ASAP7_75t_L] 0]
+  for { set round 1 } { $round <= $rounds } { incr round } {
+    # Read every endpoint first: an insertion invalidates the path ends
+    set ends {}
+    foreach end [find_timing_paths -path_delay min -scenes fast -group_path_count 200 -endpoint_path_count 1 \
+      -slack_max $margin -sort_by_slack] {
+      set hold [get_property $end slack]
+      if { $hold < $margin } {
+        lappend ends [list [get_full_name [get_property $end endpoint]] $hold]
+      }
+    }
+    set done 0
+    foreach end $ends {
+      lassign $end name hold
+      set pin [get_pins $name]
+      set setup [get_property $pin slack_max]
+      if { ![string is double -strict $setup] } {
+        utl::error FLW 61 "ECO hold mend: no setup slack at $name ($setup)."
+      }
+      if { $setup < $setup_reserve } {
+        puts [format "ECO hold mend: %s left, hold %.1f ps, setup %.1f ps" $name $hold $setup]
+        continue
+      }
+      set iterm [sta::sta_to_db_pin $pin]
+      set box [$iterm getBBox]
+      set x [expr { ([$box xMin] + [$box xMax]) / 2000.0 }]
+      set y [expr { ([$box yMin] + [$box yMax]) / 2000.0 }]
+      insert_buffer -buffer_cell $cell -load_pins [list $pin] -location [list $x $y] \
+        -buffer_name hold_mend_$mended -net_name hold_mend_net_$mended
+      puts [format "ECO hold mend: %s, hold %.1f ps, setup %.1f ps" $name $hold $setup]
+      incr mended
+      incr done
+    }
+    if { $done == 0 } {
+      break
+    }
+  }
+  return $mended
+}
+puts "ECO: [mend_hold $block $::env(ECO_HOLD_MARGIN) 60 3] delay cells put in front of single hold endpoints"
 puts "ECO: [expr { [llength [$block getInsts]] - $cells_before }] cells added, [expr { [count_cells hold*] - $hold_before }] hold buffers"
 
 # Legalize, moving only new and changed cells
@@ -209,7 +256,14 @@ foreach net [$block getNets] {
 }
 puts "ECO: [dict size $touched] cells new, moved, resized or removed; $changed_nets nets changed; $unwired nets unwired for routing"
 
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+# Route every net globally again
+# Routed incrementally in what the other nets had left, the closing
+# build's new nets detoured: net31930 from the ECO's BUFx12f wire31931 ran
+# 330 um on M2 to M6 with 154 vias for 129 um between its pins, 60 fF and
+# 9.7 kohm, and its load saw 745.7 ps of slew. A fresh global route gives
+# every net the same claim on the tracks.
+source [file join $::eco_dir pre_global_route.tcl]
+global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log \
   -verbose 1]

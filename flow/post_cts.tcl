@@ -4,9 +4,10 @@ source [file join [file dirname [info script]] timing_summary.tcl]
 
 set block [ord::get_db_block]
 
-# Trace a net up to a clock port through buffers and inverters only, so
-# that a leaf behind a clock gate returns nothing
-proc ungated_root { net } {
+# Trace a net up to a clock port through buffers and inverters only (or
+# the cells that a pattern names), so that a leaf behind a clock gate
+# returns nothing
+proc ungated_root { net { cells {^(BUF|INV|CKINV)} } } {
   for { set depth 0 } { $depth < 64 } { incr depth } {
     foreach bterm [$net getBTerms] {
       if { [$bterm getIoType] eq "INPUT" } {
@@ -19,7 +20,7 @@ proc ungated_root { net } {
         set driver [$iterm getInst]
       }
     }
-    if { $driver eq "" || ![regexp {^(BUF|INV|CKINV)} [[$driver getMaster] getName]] } {
+    if { $driver eq "" || ![regexp $cells [[$driver getMaster] getName]] } {
       return ""
     }
     set net [[$driver findITerm A] getNet]
@@ -351,6 +352,92 @@ foreach entry $::sram_clock_pins {
   incr index
 }
 puts "Clock tree: $index SRAM clock pins hung on the tree with $sram_buffers buffers"
+
+# Move registers that the tree builder left on a branch net to a leaf
+# The builder hangs a few registers straight on a branch net among its
+# buffers. In the release build u_book.u_event_queue.count[1] sat on a
+# level-4 net 116.7 um from its BUFx12, and its clock pin saw 70.4 ps of
+# slew at TT against the limit of 60. A register farther than 60 um from
+# its branch driver, the longest wire that the chains above leave to one
+# buffer, moves to the nearest leaf net of the same clock within 30 um
+# whose path to the clock port runs through buffers only.
+proc clock_net_loads { net } {
+  set driver ""
+  set buffers {}
+  set registers {}
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if { [$iterm isOutputSignal] } {
+      set driver [$iterm getInst]
+    } elseif { [regexp {^(BUF|INV|CKINV|ICG)} [$master getName]] } {
+      # The tree's dummy loads (clkload*) drive nothing
+      foreach output [[$iterm getInst] getITerms] {
+        if { [$output isOutputSignal] && [$output getNet] ne "NULL" } {
+          lappend buffers $iterm
+        }
+      }
+    } elseif { [$master isBlock] == 0 && [[$iterm getMTerm] getName] eq "CLK" } {
+      lappend registers $iterm
+    }
+  }
+  return [list $driver $buffers $registers]
+}
+proc rehang_stray_registers { block max_wire reach } {
+  set dbu [$block getDbUnitsPerMicron]
+  set leaves {}
+  set strays {}
+  foreach net [$block getNets] {
+    if { [$net getSigType] ne "CLOCK" } {
+      continue
+    }
+    lassign [clock_net_loads $net] driver buffers registers
+    if { $driver eq "" || [llength $registers] == 0 || ![string match BUF* [[$driver getMaster] getName]] } {
+      continue
+    }
+    set root [ungated_root $net {^BUF}]
+    if { $root eq "" } {
+      continue
+    }
+    lassign [$driver getLocation] driver_x driver_y
+    if { [llength $buffers] == 0 } {
+      lappend leaves [list $net $root $driver_x $driver_y]
+      continue
+    }
+    foreach iterm $registers {
+      lassign [[$iterm getInst] getLocation] x y
+      set distance [expr { double(abs($x - $driver_x) + abs($y - $driver_y)) / $dbu }]
+      if { $distance > $max_wire } {
+        lappend strays [list $iterm $root $x $y $distance]
+      }
+    }
+  }
+  set moved 0
+  foreach stray $strays {
+    lassign $stray iterm root x y distance
+    set best ""
+    foreach leaf $leaves {
+      lassign $leaf net leaf_root leaf_x leaf_y
+      set leaf_distance [expr { double(abs($x - $leaf_x) + abs($y - $leaf_y)) / $dbu }]
+      if { $leaf_root eq $root && $leaf_distance <= $reach && ($best eq "" || $leaf_distance < $best_distance) } {
+        set best $net
+        set best_distance $leaf_distance
+      }
+    }
+    set name [[$iterm getInst] getName]
+    if { $best eq "" } {
+      puts [format "Clock tree: %s stays %.1f um from its branch driver, no leaf within %.0f um" $name $distance $reach]
+      continue
+    }
+    set from [[$iterm getNet] getName]
+    $iterm disconnect
+    $iterm connect $best
+    puts [format "Clock tree: %s moved from %s (%.1f um from its driver) to leaf %s (%.1f um)" \
+      $name $from $distance [$best getName] $best_distance]
+    incr moved
+  }
+  return $moved
+}
+puts "Clock tree: [rehang_stray_registers $block 60.0 30.0] registers moved from branch nets to leaves"
 global_connect
 
 # Legalize the new clock buffers before judging the tree
