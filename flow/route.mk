@@ -39,7 +39,8 @@ DETAIL_ROUTE_INPUTS = $(FLOW_STAMPS)/global_route $(call settings,DETAIL_ROUTE_E
 ECO_INPUTS = $(FLOW_STAMPS)/detail_route $(call settings,ECO_HOLD_MARGIN DONT_USE) flow/eco.tcl flow/extract.tcl flow/pre_global_route.tcl flow/timing_summary.tcl
 FINAL_INPUTS = $(FLOW_STAMPS)/eco flow/final_report.tcl
 
-.PHONY: cts global_route detail_route eco final reserved-tracks return-path gate-enable-paths routed-picture congestion-picture
+.PHONY: cts global_route detail_route eco final reserved-tracks return-path gate-enable-paths port-arrivals routed-picture \
+  congestion-picture
 
 cts: place
 	$(call run-stage,cts,$(CTS_INPUTS),$(FLOW_RESULTS)/4_cts.odb,do-4_1_cts do-4_cts)
@@ -79,6 +80,10 @@ GATE_ENABLE_PINS ?=
 gate-enable-paths:
 	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/gate_enable_paths.tcl RUN_LOG_NAME_STEM=gate_enable_paths \
 	  GATE_ENABLE_PINS='$(GATE_ENABLE_PINS)'
+
+# Clock arrivals at the port registers of the routed block, by leaf
+port-arrivals:
+	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/port_arrivals.tcl RUN_LOG_NAME_STEM=port_arrivals
 
 # Picture of the routed block from its GDS
 routed-picture: final

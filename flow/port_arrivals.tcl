@@ -1,0 +1,80 @@
+# Lumut-FH clock arrivals at the port registers of the routed block
+#
+# Times the final database on its own extracted SPEF at the slow and fast
+# corners (func mode) and writes, for every core_clk register that starts
+# a path to an output or ends a path from an input,
+# its arrival against the mean arrival of all core_clk registers, grouped
+# by the cell that drives its clock pin (a clock gate or a leaf buffer).
+# Ports left out: the clocks, scan_en and test_mode, which case analysis
+# holds in func mode. This is a report for finding causes; sign-off's own
+# check of port skew is the one that counts.
+
+source [file join [file dirname [info script]] final_timing.tcl]
+
+lassign [::clock_arrival::measure core_clk] name pins means
+set skip {core_clk ahb_hclk scan_en test_mode}
+set inputs {}
+foreach port [all_inputs] {
+  if { [get_full_name $port] ni $skip } {
+    lappend inputs $port
+  }
+}
+set ports {}
+foreach pin [get_fanin -to [all_outputs] -startpoints_only -flat] {
+  dict set ports [get_full_name $pin] output
+}
+foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
+  dict set ports [get_full_name $pin] input
+}
+if { [dict size $pins] == 0 || [dict size $ports] == 0 } {
+  utl::error FLW 90 "No core_clk register or no port path found."
+}
+
+set leaves {}
+set count 0
+dict for {pin corners} $pins {
+  set clock_pin [get_full_name $pin]
+  set inst [string range $clock_pin 0 [expr { [string last / $clock_pin] - 1 }]]
+  set side ""
+  foreach data_pin {CLK QN Q D SI} {
+    if { [dict exists $ports $inst/$data_pin] } {
+      set side [dict get $ports $inst/$data_pin]
+    }
+  }
+  if { $side eq "" } {
+    continue
+  }
+  incr count
+  set leaf ""
+  foreach iterm [[[sta::sta_to_db_pin $pin] getNet] getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set leaf [[$iterm getInst] getName]
+    }
+  }
+  foreach corner {slow fast} {
+    set offset [expr { [sta::time_sta_ui [dict get $corners $corner]] - [sta::time_sta_ui [dict get $means $corner]] }]
+    dict lappend leaves $leaf $corner $offset
+  }
+}
+
+set rpt $::env(REPORTS_DIR)/port_arrivals.rpt
+set fh [open $rpt w]
+puts $fh "Port registers of core_clk: $count; mean register arrival slow [format %.1f [sta::time_sta_ui [dict get $means slow]]] ps,\
+  fast [format %.1f [sta::time_sta_ui [dict get $means fast]]] ps"
+puts $fh [format "%-60s %5s %9s %9s %9s %9s" leaf regs slow_min slow_max fast_min fast_max]
+set rows {}
+dict for {leaf values} $leaves {
+  set slow {}
+  set fast {}
+  foreach {corner offset} $values {
+    lappend $corner $offset
+  }
+  set worst [tcl::mathfunc::max {*}[lmap v [concat $slow $fast] { expr { abs($v) } }]]
+  lappend rows [list $worst [format "%-60s %5d %9.1f %9.1f %9.1f %9.1f" $leaf [llength $slow] \
+    [tcl::mathfunc::min {*}$slow] [tcl::mathfunc::max {*}$slow] [tcl::mathfunc::min {*}$fast] [tcl::mathfunc::max {*}$fast]]]
+}
+foreach row [lsort -real -decreasing -index 0 $rows] {
+  puts $fh [lindex $row 1]
+}
+close $fh
+puts "Port arrivals: $count port registers on [dict size $leaves] leaves, written to $rpt"
