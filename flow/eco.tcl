@@ -136,11 +136,13 @@ set_dont_use $::env(DONT_USE_CELLS)
 set cells_before [llength [$block getInsts]]
 set hold_before [count_cells hold*]
 repair_design -verbose
-# No buffer removal or insertion in the setup repair: with the incremental
-# global route open, removing a buffer stopped the stage (GRT-0703, no
-# segment at the pin), and the closing build's setup repair had inserted
-# none; sizing, Vt and pin swaps and cloning remain.
-repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 200 -skip_buffer_removal -skip_buffering -verbose
+# No buffer removal in the setup repair: with the incremental global route
+# open, removing a buffer stopped the stage (GRT-0703, no segment at the
+# pin). The stage no longer opens an incremental route, so the repair may
+# insert buffers again: without them it left the return stage at -77.2 ps
+# on its estimates (match_word[133], sizing and swaps only), where the
+# paths need repeaters on their long wires.
+repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 200 -skip_buffer_removal -verbose
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_*}]
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
