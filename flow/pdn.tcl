@@ -28,10 +28,18 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 
-# Narrow M5 straps on the M5 track at x = 0.108 + 0.192 n um, between two
-# reserved M7 tracks
-add_pdn_stripe -grid core -layer M5 -width 0.024 -spacing 5.352 -pitch 10.752 \
-  -offset [expr { 0.108 - 1.08 + 10.752 }]
+# M5 straps on the M5 track at x = 0.108 + 0.192 n um, between two reserved
+# M7 tracks, 0.12 um wide (the next width of the M5 width table after
+# 0.024). At 0.024 um a strap is 19 ohm/um, and the release build's drop at
+# SS was 4.25% on VSS along the spine between the VSS bump columns. The grid
+# also starts half a pitch further west, so that a VDD strap lies 4.4 um
+# from the core's west edge, where a clock leaf and the port buffers drew
+# their VDD over up to 9.8 um of M2 rail (3.99%). The release build's
+# placement and routes with this grid read 2.51% on VDD and 2.37% on VSS.
+# Each strap takes two more M5 tracks on each side (the 0.072 um spacing of
+# wide M5): 284 of the core's 8,145 M5 tracks.
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 5.256 -pitch 10.752 \
+  -offset [expr { 0.108 - 1.08 + 5.376 }]
 
 # The M5 straps reach M8 through local stacks that pdn_check.tcl draws at
 # each crossing after pdngen. pdngen can't stack from a 0.024 um M5 strap,
@@ -51,7 +59,8 @@ add_pdn_stripe -grid core -layer M9 -width 1.8 -spacing 8.2 -pitch 20.0 -offset 
 
 # Connections
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M5}
+# One cut per via layer where an M2 rail crosses an M5 strap, as at 0.024 um
+add_pdn_connect -grid core -layers {M2 M5} -max_columns 1 -max_rows 1
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Macro pins on M4 join the M5 straps that cross them

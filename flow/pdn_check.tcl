@@ -97,13 +97,15 @@ set via7 [stack_via $block lumut_stack_v7 [concat \
 # An M6 pad of the kit's 0.288 um power width carries the M5 strap over to
 # an M7 pad on the free M7 track just west of it, and that pad runs the
 # height of the M8 strap. pdngen trims each M8 strap at its last M9 via, so
-# a strap that ends within one M5 pitch of a stack is lengthened to it.
+# a strap that ends within two M5 pitches of a stack is lengthened to it
+# (the west-edge VDD strap lies 5.4 um from the core edge, beyond one
+# pitch of the first VDD M9 strap).
 set period [to_dbu 0.192]
 set first [to_dbu 0.016]
 set m7_pitch [to_dbu 0.064]
 set m7_tracks [lsort -integer -unique [[$block findTrackGrid $m7] getGridX]]
 set m6_tracks [[$block findTrackGrid $layer(M6)] getGridY]
-set reach [to_dbu 10.752]
+set reach [to_dbu [expr { 2 * 10.752 }]]
 set stacks [dict create]
 set bare_straps 0
 set lengthened 0

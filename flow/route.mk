@@ -39,8 +39,8 @@ DETAIL_ROUTE_INPUTS = $(FLOW_STAMPS)/global_route $(call settings,DETAIL_ROUTE_E
 ECO_INPUTS = $(FLOW_STAMPS)/detail_route $(call settings,ECO_HOLD_MARGIN DONT_USE) flow/eco.tcl flow/extract.tcl flow/pre_global_route.tcl flow/timing_summary.tcl
 FINAL_INPUTS = $(FLOW_STAMPS)/eco flow/final_report.tcl
 
-.PHONY: cts global_route detail_route eco final reserved-tracks return-path gate-enable-paths port-arrivals routed-picture \
-  congestion-picture
+.PHONY: cts global_route detail_route eco final reserved-tracks return-path gate-enable-paths port-arrivals regrid-whatif \
+  routed-picture congestion-picture
 
 cts: place
 	$(call run-stage,cts,$(CTS_INPUTS),$(FLOW_RESULTS)/4_cts.odb,do-4_1_cts do-4_cts)
@@ -84,6 +84,15 @@ gate-enable-paths:
 # Clock arrivals at the port registers of the routed block, by leaf
 port-arrivals:
 	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/port_arrivals.tcl RUN_LOG_NAME_STEM=port_arrivals
+
+# The power grid of flow/pdn.tcl drawn again on the routed block, for a
+# drop analysis of a changed grid on the same placement and currents
+REGRID_SOURCE ?= $(FLOW_RESULTS)/6_final.odb
+REGRID_ODB ?= $(FLOW_WORK)/regrid/6_final.odb
+regrid-whatif:
+	@mkdir -p $(dir $(REGRID_ODB))
+	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/regrid.tcl RUN_LOG_NAME_STEM=regrid \
+	  REGRID_SOURCE=$(REGRID_SOURCE) REGRID_ODB=$(REGRID_ODB)
 
 # Picture of the routed block from its GDS
 routed-picture: final
