@@ -58,7 +58,7 @@ def main():
 
     width = max(len(row[0]) for row in rows)
     lines = ["Lumut-FH hand-off files", "",
-             f"Database: {args.database} ({os.path.getsize(args.database)} bytes)", "",
+             f"Database: {os.path.relpath(args.database)} ({os.path.getsize(args.database)} bytes)", "",
              f"{'File':{width}}  {'Bytes':>10}  Command"]
     lines += [f"{name:{width}}  {size:>10}  {command}" for name, size, command in rows]
     with open(args.output, "w") as file:
