@@ -28,6 +28,10 @@ tree use ideal clocks, so hold is not yet repaired or judged there. Area is the 
   (build B)                stage, sign-off (50f8e02)                                                      markers
   signoff/release_run      clean checkout of f60d81f    -220.6    -6,533   +12.6 SS, -9.8 FF    0         0      7,809
   (release 1.0)            to GDS, ECO stage, sign-off
+  route/repair_reroute     release build's first        -178.4    -12,273  -8.7 SS, -16.9 FF    0         n/a    n/a
+  (trial 1)                route, ECO of 4188ed8        (flow)    (flow)   (flow)               (DRT)
+  signoff/closing_run2     clock tree on from 4188ed8,  -160.2    -7,426   +4.5 SS, -2.5 FF     0         0      7,915
+                           ECO of 8f84df9, sign-off
   =======================  ==========================  ========  =======  ===================  ========  =====  ==========
 
 Records:
@@ -49,5 +53,11 @@ Records:
 - ``signoff/release_run.rst``: release 1.0, one ``make signoff`` from a clean checkout of f60d81f, stage by stage,
   its sign-off verdict and the project's own checks; ``signoff/margins.txt``, ``signoff/exit_evidence.txt`` and
   ``signoff/r13_coupling.txt`` are now written by that run.
+- ``route/repair_reroute.rst``: repair on global-route parasitics, the ECO's fresh global route, the hold mend and
+  the stray clock register, with the ECO trials on the release build's first route.
+- ``route/port_skew.rst``: where the event queue's port-register skew comes from (``make port-arrivals``).
+- ``floorplan/power_grid_m5.rst``: 0.12 um M5 straps and a west-edge VDD strap, with the drop on the release build's
+  placement and routes (``make regrid-whatif``).
+- ``signoff/closing_run2.rst``: the closing build of 25 December, stage by stage, and its sign-off verdict.
 - ``signoff/closing_run.rst``: the closing builds from a clean checkout, stage by stage, the ECO stage's effect, the
   sign-off verdict and the project's own checks.

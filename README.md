@@ -9,37 +9,37 @@ in ASAP7 at a core clock of 1.171875 GHz, with 22 SRAM macros (20 order-table ba
 
 <img src="runs/signoff/lumut_fh_routed.png" alt="Routed slice, 20 banks" width="360">
 
-The picture is the routed block of release 1.0 (`runs/signoff/release_run.rst`), drawn from its GDS (M2 to M7 and
-the macro outlines): the front end against the west pins, the subscription column, bank columns with their
-channels, the spine with the update unit, and the event queue in the east.
+The picture is the routed block of the closing build of 25 December (`runs/signoff/closing_run2.rst`), drawn from
+its GDS (M2 to M7 and the macro outlines): the front end against the west pins, the subscription column, bank columns
+with their channels, the spine with the update unit, and the event queue in the east.
 
-**The design is not signed off.** Release 1.0 is commit f60d81f: `make signoff NUM_CORES=12 SIGNOFF_ARGS="--record
--j 8"` from a clean checkout of that commit (`runs/signoff/release_run.rst`) ended in SIGNOFF FAIL, with 20 checks
-passed. The misses:
+**The design is not signed off.** Release 1.0 is still commit f60d81f (`runs/signoff/release_run.rst`, SIGNOFF FAIL,
+20 checks passed). The latest full build, the closing build of 25 December, ran the flow of commit 8f84df9 from the
+clock tree on, with the release build's synthesis, floorplan and placement, and `make signoff NUM_CORES=12
+SIGNOFF_ARGS="--record -j 8"`: SIGNOFF FAIL, 23 checks passed; failed: clocks (only a pending row under which nothing
+fails any more, and port skew) and electrical (a capacitance miss with no row); open: ir, slack. Its misses:
 
-- setup -220.6 ps at SS, -79.3 ps at TT and -3.0 ps at FF in func mode; hold -9.8 ps at FF at a bank's write data in
-  both modes; the `evt_data` output budget by 19.9 ps at SS;
-- 138 pins over the slew limit at SS;
-- port-register skew 75.4 ps (limit 42.7 ps) and clock-pin slew 70.4 ps at TT (limit 60 ps);
-- static IR drop 3.99% on VDD and 4.25% on VSS (limit 3%);
-- the release commit's pending list still held five rows (routing, drc, lvs, capacitance and shift-mode removal)
-  for misses that this build no longer has, and the command fails a row under which nothing fails: routing, DRC and
-  LVS are otherwise clean. `signoff/pending` has since been brought to this build: `signoff run` of commit 1577142's
-  configuration on the release build's final database ends in SIGNOFF OPEN, with 24 checks passed and ir, slack,
-  clocks and electrical open, every failed item on the pending list.
+- setup -160.2 ps at SS (270 endpoints) and -13.6 ps at TT (one endpoint); met at FF; the `evt_data` output budget
+  by 13.9 ps at SS (7 of 224 outputs); hold -2.5 ps at FF at bank 9's write data, in both modes;
+- 165 pins over the slew limit at SS, and one pin 0.94 fF over its capacitance limit;
+- port-register skew 66.1 to 75.5 ps (limit 42.7 ps);
+- static IR drop 3.99% on VDD and 4.27% on VSS (limit 3%) on that build's grid.
 
-The project's own hand-off model check and review case R13 also failed in that run (see Status); the model check
-was mended after the release and passes on that build's views.
+`signoff/pending` now lists each of them with its attempts, and no longer lists the clock-pin slew, which that build
+met (53.8 ps at TT). The power grid of commit 3b48a46, after that build, reads 2.51% and 2.37% on the release build's
+placement and routes (`runs/floorplan/power_grid_m5.rst`), but no full build has yet run with it: `make` from the
+current commit rebuilds from the floorplan on.
 
 ## Targets and results
 
-Every figure is from the release 1.0 run (`runs/signoff/release_run.rst`, commit f60d81f) unless a row says
-otherwise.
+Every figure is from the closing build of 25 December (`runs/signoff/closing_run2.rst`: the flow of commit 8f84df9
+from the clock tree on, on the placement of the release 1.0 build of f60d81f), recorded in `runs/signoff.csv`,
+unless a row says otherwise.
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
-| Core clock, every mode and corner | 853.333 ps, no negative slack | setup -220.6 ps SS, -79.3 ps TT, -3.0 ps FF; hold +12.6 ps SS, -9.8 ps FF (func) | signoff `slack` |
-| Port budgets | as in the specification | `evt_data` output -19.9 ps at SS (19 of 224 outputs); the other ports met | signoff `slack` |
+| Core clock, every mode and corner | 853.333 ps, no negative slack | setup -160.2 ps SS, -13.6 ps TT, +26.2 ps FF; hold +4.5 ps SS, -2.5 ps FF (func and shift) | signoff `slack` |
+| Port budgets | as in the specification | `evt_data` output -13.9 ps at SS (7 of 224 outputs); the other ports met | signoff `slack` |
 | Lookup latency to the farthest bank | at most 7 cycles | 5 cycles at bank 0 (the farthest from the die centre) in RTL and on the final netlist; 6 for the insert of a replace | signoff `bench` and `gatesim` (`runs/signoff/exit_evidence.txt`) |
 | Sustained 100 Gb/s feed of minimum-length A, E, D | no backpressure, events match the model | 102.03 Gb/s, 0 backpressure cycles, 5,901 of 5,901 events on the final netlist from four start states | signoff `gatesim` |
 | Every bench run on RTL and netlists | BENCH PASS | 16 of 16 on RTL, 24 of 24 on the synthesized and final netlists | signoff `bench`, `gatesim` |
@@ -47,17 +47,17 @@ otherwise.
 | RTL coverage | 90% of lines and branches | 97.87% of lines, 96.85% of branches, no exclusion | signoff `coverage` |
 | Equivalence, RTL match, structure, crossings | pass | pass | signoff |
 | Scan chains | 15 core and 1 fabric chain, every flop | 16 chains (617 flops in each core chain), flushed clean on the final netlist | `make signoff-scan` |
-| Cells | at most 1.5 x 100,000 | 37,010 after synthesis (34,433 without buffers and ties), 51,394 routed | signoff `size`, `make signoff-final` |
+| Cells | at most 1.5 x 100,000 | 37,010 after synthesis (34,433 without buffers and ties), 52,315 routed | signoff `size`, `make signoff-final` |
 | Outline | die at most 143,505 um2 | 393.120 x 365.040 um, 143,505 um2 | signoff `goals` |
-| SLVT share | at most 32% of cells | 5.3% | `make signoff-final` |
+| SLVT share | at most 32% of cells | 5.6% | `make signoff-final` |
 | Clock tree, core_clk | mean insertion at most 350 ps, spread at most 50 ps (SS) | 545.7 ps, 134.2 ps after repair (flow estimate) | clock-tree stage log |
-| Port-register skew | 5% of the period, 42.7 ps | 75.4 ps at SS | signoff `clocks` |
-| Clock-pin slew | 60 ps | 70.4 ps at TT (2 pins) | signoff `clocks` |
-| Hold buffers | fewer than 3,000 | 2,875 (808 on scan paths after the tree) | `make signoff-final`, clock-tree stage log |
-| Static IR drop | at most 3% per rail | 3.99% VDD, 4.25% VSS | signoff `ir` |
-| Power on the workload | reported | 160.2 mW at SS | signoff `power` |
+| Port-register skew | 5% of the period, 42.7 ps | 66.1 ps at SS, 71.2 ps at TT, 75.5 ps at FF | signoff `clocks` |
+| Clock-pin slew | 60 ps | 53.8 ps at TT | signoff `clocks` |
+| Hold buffers | fewer than 3,000 | 3,446 (missed; 2,373 after the tree, 888 more at global route, 185 in the ECO); release 1.0: 2,875 | `make signoff-final`, stage logs |
+| Static IR drop | at most 3% per rail | 3.99% VDD, 4.27% VSS; the grid of 3b48a46 on the release build's placement: 2.51%, 2.37% (`runs/floorplan/power_grid_m5.rst`) | signoff `ir` |
+| Power on the workload | reported | 160.3 mW at SS | signoff `power` |
 | Reserved M7 tracks | every third track empty | no routed shape and no abstract shape on any of the 2,048 | `make signoff-reserved`, hand-off LEF check |
-| Routed wire length | reported | 1,613,919 um; M6 405,073 um, M7 18,504 um | ECO stage log |
+| Routed wire length | reported | 1,618,241 um; M6 410,107 um, M7 17,109 um | ECO stage log |
 | DRC, LVS, routing rules | clean, no class beyond a stock block's | no DRC marker from 258 rules, no routing rule violation, no open or short, no shape missing from the GDS | signoff `drc`, `lvs`, `routing` |
 
 ## Tools
@@ -103,6 +103,8 @@ Other targets:
 | `make reserved-coupling` | review case R13 on the final database, report in `build/handoff/coupling/report.txt` |
 | `make return-path` | the worst path from a bank macro of the routed block at SS |
 | `make gate-enable-paths` | every path from an input port to a clock-gate enable at SS; fails on any |
+| `make port-arrivals` | the clock arrivals of the port registers of the routed block by leaf, at SS and FF |
+| `make regrid-whatif REGRID_ODB=...` | a copy of the routed database with the grid of `flow/pdn.tcl` drawn again, for a drop analysis only |
 | `make routed-picture`, `make placement-picture` | redraw the layout pictures |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make model` | runs both Murphi models, each within five minutes |
@@ -110,8 +112,10 @@ Other targets:
 `build/` is the only place that anything is written. Each flow stage is redone when the content of its inputs
 changes. The ECO stage (`flow/eco.tcl`) runs after detailed routing: it repairs slew, capacitance, setup and hold on
 parasitics extracted from the routed wires (in a session of their own, `flow/extract.tcl`), with Steiner estimates
-for the nets that the repair makes or changes, legalizes only what changed and routes the block again from its
-guides. Its hold repair also sees the shift-mode bound on `core_rst_n`.
+for the nets that the repair makes or changes, puts delay cells in front of hold endpoints that the repair leaves,
+legalizes only what changed and routes every net again, globally and in detail. Its hold repair also sees the
+shift-mode bound on `core_rst_n`. The global-route stage repairs slew, setup and hold on global-route parasitics
+before the first detailed route.
 
 ## Layout of the repository
 
@@ -133,8 +137,8 @@ guides. Its hold repair also sees the shift-mode bound on `core_rst_n`.
 ## Status
 
 Release 1.0 is commit f60d81f, with the verdict SIGNOFF FAIL from `make signoff` on a clean checkout of that commit
-(`runs/signoff/release_run.rst`). Later commits change records, checks and the hand-off model; they have not had a
-`make signoff` of their own.
+(`runs/signoff/release_run.rst`). The closing build of 25 December (`runs/signoff/closing_run2.rst`) ran the flow of
+8f84df9 from the clock tree on; the power grid of 3b48a46 and later commits have had no full build.
 
 Closed:
 
@@ -146,25 +150,30 @@ Closed:
   sign-off command and the project's own checks and goes on after a failing check.
 - Routing, DRC and LVS of the routed block: no marker, once the ECO stage no longer extracts in its own session
   (`runs/route/eco_stage.rst`).
-- Hold and removal on `core_rst_n` in shift mode, and the capacitance limit.
-- The hand-off timing models against the netlist: with commit e41337f, `make handoff-check-liberty` on the release
-  build's views passes at SS, FF and TT (30 slacks each, none beyond 5 ps); the release commit's models had failed
-  by up to 38.4 ps at `evt_valid`.
+- Hold and removal on `core_rst_n` in shift mode; the clock-pin slew limit (53.8 ps at TT, once a register that
+  the tree builder left on a branch net 116.5 um from its driver hangs on a leaf).
+- The hand-off timing models against the netlist: since commit e41337f they pass at SS, FF and TT, on the release
+  build's views and within the closing build's `make signoff` (`signoff-handoff`); the release commit's models had
+  failed by up to 38.4 ps at `evt_valid`.
 
 Open:
 
-- Setup at SS, -220.6 ps on the return stage: the ECO's `repair_design` buffers long nets on Steiner estimates that
-  fall short of their routes (a BUFx12f drives 60.3 fF, with 745.7 ps of slew at its load), and the SRAM clock pins
-  arrive up to 85 ps after the registers that capture their data. 138 slew misses share the first cause.
+- Setup at SS, -160.2 ps on the return stage (release 1.0: -220.6 ps): the ECO stage repairs on the first route's
+  extracted parasitics and then routes every net again, so its own figure (-22 to -77 ps) does not survive the
+  route; the select broadcast of the return stage and bank clocks up to 85.6 ps late bind
+  (`runs/route/repair_reroute.rst`). 165 slew misses and one capacitance miss share the first cause. An ECO that
+  keeps the wires of the nets it does not change is the next attempt.
+- Hold buffers: 3,446 against fewer than 3,000, since the repair at global route added 888.
 - The clock tree: 545.7 ps mean insertion and 134.2 ps spread at SS against 350 and 50 ps; the event queue's gated
-  entries break the port-register skew limit (75.4 ps against 42.7 ps), and two of its registers hang on a trunk
-  net far from its driver (clock-pin slew 70.4 ps at TT).
-- Static IR drop, 3.99% and 4.25% against 3% (the closing build, before the M8 and M9 straps were widened, had 4.71%
-  and 4.51%); the rest is local, under the clock root buffers and the west-edge port and clock buffers.
+  entries break the port-register skew limit (66.1 to 75.5 ps against 42.7 ps), traced to long BUFx12 chains and
+  to gates hung on a long-wire net of the tree builder's repair (`runs/route/port_skew.rst`).
+- Static IR drop, 3.99% and 4.27% against 3% on the closing build's grid; the grid of 3b48a46 reads 2.51% and 2.37%
+  on the release build's placement and routes, and waits for a full build.
 - `s_axis_tvalid` reaches the ingress register's clock-gate enable in the same cycle (`make gate-enable-paths`
   fails on it; `runs/signoff/gate_enable_paths.rst`); the fix is an RTL change that has not been made.
-- Review case R13: the reserved-track wires cost 1.5 ps of setup at SS and 6.1 ps of hold at FF on the worst paths;
-  the check fails because the block already misses timing (`runs/signoff/r13_coupling.txt`).
+- Review case R13: on the closing build of 25 December the reserved-track wires cost 3.65 ps of setup at SS and
+  0.2 ps of hold at FF on the worst paths; the check fails because the block already misses timing
+  (`runs/signoff/r13_coupling.txt`).
 - One mutant survives (survivor 30, a lost reset of the ingress's header-truncation pulse); by reasoning it is
   equivalent, since the reset lasts at least two cycles outside test mode, but no proof was made.
 - The ingress-to-neighbor reset: the event link carries no sign of a core reset, so the neighbor must be reset with
