@@ -6,7 +6,7 @@ PYTHON ?= python3
 export TMPDIR ?= /tmp
 
 .PHONY: all test test-function test-cases test-place test-early test-floorplan test-scan test-xcheck model cases clean \
-  signoff signoff-handoff signoff-run signoff-scan signoff-final signoff-floorplan signoff-reserved signoff-coupling signoff-evidence signoff-margins
+  signoff signoff-checks signoff-handoff signoff-run signoff-scan signoff-final signoff-floorplan signoff-reserved signoff-coupling signoff-evidence signoff-margins
 
 all: place
 
@@ -68,7 +68,15 @@ SIGNOFF_CHECKS := signoff-handoff signoff-run test-xcheck signoff-scan signoff-f
   signoff-gate-enables signoff-coupling signoff-evidence signoff-margins
 FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
 
+SIGNOFF_LOG = build/signoff/lumut_fh.log
+
+# Print the sign-off command's verdict after the checks, pass or fail
 signoff: final
+	@status=0; $(MAKE) --no-print-directory signoff-checks || status=1; \
+	echo "sign-off verdict: $$(tail -n 1 $(SIGNOFF_LOG) 2>/dev/null || echo 'none, the sign-off run left no log')"; \
+	exit $$status
+
+signoff-checks:
 	$(call run-checks,$(SIGNOFF_CHECKS),sign-off checks: )
 
 # The hand-off views and their checks, as one check among the others, so
@@ -76,9 +84,12 @@ signoff: final
 signoff-handoff:
 	$(MAKE) --no-print-directory -k handoff
 
-# SIGNOFF_ARGS=--record renews runs/signoff.csv from this run
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from this run. Only the
+# verdict SIGNOFF PASS counts as passed, since OPEN and PARTIAL exit 0.
 signoff-run:
-	signoff run $(CONFIG) $(SIGNOFF_ARGS) --out build/signoff/lumut_fh
+	@mkdir -p build/signoff
+	set -o pipefail; signoff run $(CONFIG) $(SIGNOFF_ARGS) --out build/signoff/lumut_fh 2>&1 | tee $(SIGNOFF_LOG)
+	@tail -n 1 $(SIGNOFF_LOG) | grep -q '^SIGNOFF PASS' || { echo "signoff-run: the verdict is not SIGNOFF PASS"; exit 1; }
 
 # Flush every chain of the final netlist in the order the clock tree stage left
 signoff-scan:
