@@ -5,7 +5,6 @@ module lumut_ingress (
   input  logic         rst,
   input  logic         rst_early,
   input  logic         ready,
-  input  logic         test_enable,
 
   input  logic [127:0] s_axis_tdata,
   input  logic [15:0]  s_axis_tkeep,
@@ -36,7 +35,6 @@ module lumut_ingress (
   localparam logic [1:0] BEAT_FIRST  = 2'd1;
   localparam logic [1:0] BEAT_BODY   = 2'd2;
 
-  logic             input_clk;
   logic             input_valid;
   logic [15:0][7:0] input_bytes;
   logic [15:0]      input_keep;
@@ -70,15 +68,10 @@ module lumut_ingress (
   logic             accept;
   logic [5:0]       committed;
 
-  // Register each beat
-  lumut_clock_gate u_input_gate (
-    .clk         (clk),
-    .enable      (s_axis_tvalid),
-    .test_enable (test_enable),
-    .gated_clk   (input_clk)
-  );
-
-  always_ff @(posedge input_clk) begin
+  // Register each beat on the free clock
+  // The register loads every cycle and input_valid qualifies it. A clock gate here would take its enable from
+  // s_axis_tvalid within the port's input budget.
+  always_ff @(posedge clk) begin
     input_bytes <= s_axis_tdata;
     input_keep <= s_axis_tkeep;
     input_last <= s_axis_tlast;

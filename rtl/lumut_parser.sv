@@ -67,7 +67,6 @@ module lumut_parser
     .rst               (rst),
     .rst_early         (rst_early),
     .ready             (ready),
-    .test_enable       (test_enable),
     .s_axis_tdata      (s_axis_tdata),
     .s_axis_tkeep      (s_axis_tkeep),
     .s_axis_tlast      (s_axis_tlast),
