@@ -5,9 +5,16 @@
 # pin of a clock gate. No port may reach a clock-gate enable through logic
 # in the same cycle, so the stage fails when it finds one. The pin pattern
 # GATE_ENABLE_PINS (default */ENA of every ICG cell) can be set to any
-# other pins to see the check fire.
+# other pins to see the check fire. GATE_ENABLE_DESIGN (for example
+# 1_synth.odb) times an earlier stage's database with its own SDC instead,
+# without parasitics, which is enough to find the paths.
 
-source [file join [file dirname [info script]] final_timing.tcl]
+if { [info exists ::env(GATE_ENABLE_DESIGN)] && $::env(GATE_ENABLE_DESIGN) ne "" } {
+  source $::env(SCRIPTS_DIR)/load.tcl
+  load_design $::env(GATE_ENABLE_DESIGN) [file rootname $::env(GATE_ENABLE_DESIGN)].sdc
+} else {
+  source [file join [file dirname [info script]] final_timing.tcl]
+}
 
 set block [ord::get_db_block]
 if { [info exists ::env(GATE_ENABLE_PINS)] && $::env(GATE_ENABLE_PINS) ne "" } {

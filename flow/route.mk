@@ -76,11 +76,13 @@ return-path:
 	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/return_path.tcl RUN_LOG_NAME_STEM=return_path
 
 # Paths from the input ports to the clock-gate enables in the routed block,
-# at the slow corner; fails on any
+# at the slow corner; fails on any. GATE_ENABLE_DESIGN=1_synth.odb checks
+# the synthesized netlist instead.
 GATE_ENABLE_PINS ?=
+GATE_ENABLE_DESIGN ?=
 gate-enable-paths:
 	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/gate_enable_paths.tcl RUN_LOG_NAME_STEM=gate_enable_paths \
-	  GATE_ENABLE_PINS='$(GATE_ENABLE_PINS)'
+	  GATE_ENABLE_PINS='$(GATE_ENABLE_PINS)' GATE_ENABLE_DESIGN='$(GATE_ENABLE_DESIGN)'
 
 # Clock arrivals at the port registers of the routed block, by leaf
 port-arrivals:
