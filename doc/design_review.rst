@@ -3,8 +3,9 @@ Lumut-FH design review
 
 The plan was reviewed against the requirements before design work began, by reviewers who had no part in it. Each
 finding below was shown with a concrete failing case, and the plan was then fixed. Findings R1 to R10 come from that
-review. R11 to R13 are further cases in the reset and layout plans, and R14 comes from the change of the bank count after
-the first synthesis. They are recorded in the same form.
+review. R11 to R13 are further cases in the reset and layout plans, R14 comes from the change of the bank count after
+the first synthesis, and R15 from the check of clock-gate enables on the routed block. They are recorded in the same
+form.
 
 .. list-table::
    :header-rows: 1
@@ -132,3 +133,11 @@ the first synthesis. They are recorded in the same form.
        queue, and the queue entry carries them. The tag becomes key bits 57:8. Front-end latency grows from 6 to 9
        cycles, and lookup latency stays at 5.
      - Runs ``latency`` and ``conflicts`` at 20 banks, and the placement run at 20 banks.
+   * - R15
+     - ``s_axis_tvalid`` was the enable of the ingress data register's clock gate, so the port reached that gate and
+       its 19 clones from the clock tree in the same cycle, 20 paths in the run record Paths from input ports to
+       clock-gate enables. No input port may reach a clock-gate enable through logic in the same cycle.
+     - medium
+     - The ingress data register loads on every cycle from the free clock and has no gate. The registered valid bit
+       qualifies it, so ``s_axis_tready``, latency and the counters do not change.
+     - Run ``tvalid_toggle`` (``s_axis_tvalid`` toggling every cycle), and ``make gate-enable-paths``.

@@ -417,7 +417,9 @@ tester drives both clock ports at 100 MHz, and no scan chain mixes the two domai
 The core clock enters on the south edge under the spine. A trunk runs north up the spine and feeds branches into the
 two channels and the west and east regions. The SRAM clock pins hang on the register tree rather than on a tree of
 their own. Clock gates wrap the ``ICGx1_ASAP7_75t_L`` class of cell behind ``lumut_clock_gate``, with ``scan_en`` as
-their test enable, and gate the wide registers, the queue entries and the pending writes.
+their test enable, and gate the wide registers, the queue entries and the pending writes. No gate enable depends on an
+input port in the same cycle, so the ingress data register, whose only enable would be ``s_axis_tvalid``, loads on
+every cycle instead.
 
 Core reset
 ~~~~~~~~~~

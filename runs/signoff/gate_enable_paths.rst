@@ -3,7 +3,8 @@ Paths from input ports to clock-gate enables
 
 ``make gate-enable-paths`` (``flow/gate_enable_paths.tcl``) times a final database at the slow corner on its own
 SPEF in func mode and reports every path, constrained or not, from an input port to the ``ENA`` pin of an ICG cell.
-No port may reach a clock-gate enable through logic in the same cycle, so the target fails when it finds one.
+No port may reach a clock-gate enable through logic in the same cycle, so the target fails when it finds one. With
+``GATE_ENABLE_DESIGN=1_synth.odb`` it times the synthesized netlist on its own SDC with ideal clocks instead.
 
 Run on build B's final database (``signoff/closing_run.rst``): 762 enable pins, 233 input ports, 20 paths, and the
 target failed (FLW-0082). ``evt_ready`` reaches none. Every path starts at ``s_axis_tvalid`` and ends at the
@@ -21,9 +22,49 @@ ingress input register's gate and its 19 clones:
 The ingress data register (``rtl/lumut_ingress.sv``) is clocked through ``u_input_gate``, whose enable is
 ``s_axis_tvalid`` itself (the register's valid bit takes ``s_axis_tvalid & s_axis_tready`` on the free clock), so
 the port's 340 ps budget reaches the gate in the same cycle, through the clone buffers only. The paths meet
-timing with 133.7 ps to spare, but the rule is not met; a change of the ingress register (a free-running first
-stage, or an enable taken from a registered valid) is an RTL change after the freeze and has not been made.
+timing with 133.7 ps to spare, but the rule is not met.
 
 On the release 1.0 build (``runs/signoff/release_run.rst``), run from a later commit's script on that build's final
 database: 781 enable pins, 233 input ports, the same 20 paths from ``s_axis_tvalid``, slack +104.2 to +177.7 ps at
 SS; the target failed.
+
+Fix
+---
+
+From commit f89f9fb the ingress data register loads ``s_axis_tdata``, ``s_axis_tkeep`` and ``s_axis_tlast`` on every
+``core_clk`` edge, and ``u_input_gate`` is removed. The registered valid bit (``s_axis_tvalid`` and ``s_axis_tready``
+of the cycle before) already qualified every read of the register, so ``s_axis_tready``, latency and the counters do
+not change. The 16 bench runs on RTL passed and printed the same lines as on commit 8976b3e apart from file paths and
+wall time, and the four-state check passed.
+
+The figures below are on the synthesized netlist, not on a routed build. Each commit was synthesized with ``make
+synth`` and checked with ``make gate-enable-paths GATE_ENABLE_DESIGN=1_synth.odb``. The synthesized netlist holds each
+clock gate once, and the clock-tree stage later splits the ingress gate into the 20 gates of the routed figures, so
+the one path before stands for those 20.
+
+==========================  ====================  ====================
+Synthesized netlist         8976b3e (before)      f89f9fb (after)
+==========================  ====================  ====================
+ICG enable pins             58                    57
+Paths from input ports      1                     0
+Target                      failed (FLW-0082)     passed
+Cells                       37,032                37,313
+Flops                       9,401                 9,401
+Cell area                   67,141.8 um2          67,178.6 um2
+==========================  ====================  ====================
+
+::
+
+  Endpoint                                                        Required  Actual  Slack
+  u_parser.u_ingress.u_input_gate.u_icg/ENA (ICGx1_ASAP7_75t_L)     786.6   342.5  444.1 (MET)
+
+A copy of the query with the case analysis of ``test_mode`` and ``scan_en`` removed also found no path from an input
+port to any of the 57 enables, so no other gate enable (``evt_ready``, the AHB inputs or the scan controls) is reached
+in the same cycle in either mode.
+
+The flop count is unchanged and one ICG cell goes. The combinational cells grow from 27,551 to 27,833 with the mapping
+of the changed netlist. Synthesis of f89f9fb run twice gave the same statistics, and which cells moved was not traced.
+The 145 flops of the register now take a clock on every cycle instead of only with ``s_axis_tvalid`` high. The clock
+power of that change and the routed timing of the ingress ports were not measured, because no routed build of f89f9fb
+has been made. The bench run ``tvalid_toggle``, which toggles ``s_axis_tvalid`` every cycle, is not among the 16 runs
+above.
