@@ -97,7 +97,7 @@ Other targets:
 | `make handoff` | the hand-off views in `build/handoff/views/`, with their checks |
 | `make reserved-coupling` | review case R13 on the final database, report in `build/handoff/coupling/report.txt` |
 | `make return-path` | the worst path from a bank macro of the routed block at SS |
-| `make gate-enable-paths` | every path from an input port to a clock-gate enable of the routed block at SS; fails on any. `GATE_ENABLE_DESIGN=1_synth.odb` checks the synthesized netlist |
+| `make gate-enable-paths` | every path from an input port to a clock-gate enable of the routed block at SS; fails on any. `GATE_ENABLE_DESIGN=1_synth.odb` or `4_cts.odb` checks that stage |
 | `make port-arrivals` | the clock arrivals of the port registers of the routed block by leaf, at SS and FF |
 | `make grt-trial GRT_TRIAL_RESISTANCE_AWARE=0` or `=1` | a global route of the clock-tree database without or with resistance-aware layer assignment, timed on its parasitics |
 | `make regrid-whatif REGRID_ODB=...` | a copy of the routed database with the grid of `flow/pdn.tcl` drawn again, for a drop analysis only |
@@ -163,7 +163,7 @@ Open:
   50 ps.
 - `s_axis_tvalid` reaches the ingress register's clock-gate enable in the same cycle (`make gate-enable-paths`
   fails on it; `runs/signoff/gate_enable_paths.rst`). The RTL of f89f9fb removes that gate (review case R15) and
-  passes the check on its synthesized netlist, but no routed build of it has been made.
+  passes the check on its synthesized netlist and clock-tree database, but no routed build of it has been made.
 - Review case R13: with a wire on every reserved M7 track, the second closing build loses 123.0 ps of setup at SS
   (-72.05 to -195.06 ps) and its hold at FF falls to -1.98 ps with the clock nets' coupling doubled; resistance-aware
   routing put 34,078 um of signal M7 beside the reserved tracks (the closing build of 8f84df9 lost 3.65 ps there).
