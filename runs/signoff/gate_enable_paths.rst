@@ -38,6 +38,14 @@ of the cycle before) already qualified every read of the register, so ``s_axis_t
 not change. The 16 bench runs on RTL passed and printed the same lines as on commit 8976b3e apart from file paths and
 wall time, and the four-state check passed.
 
+``signoff run signoff/lumut_fh.toml --only design,bench,coverage,mutants`` (the function check without its lock)
+passed on both commits, with 97.87% line and 96.85% branch coverage on each. The mutant draw moved with the changed
+RTL. On f89f9fb it holds one more survivor besides survivor 30, survivor 109 (``!discard`` stuck at 1 in the logic of
+``body_beat``). It is equivalent, because only a reset sets ``discard``, the same reset puts ``position`` at the
+header beat, and ``position`` does not advance while ``discard`` is set. A k-induction proof of that invariant
+(SymbiYosys, on a copy of the module with the assertion added) passed, and failed on a copy whose ``position``
+advances during a discard. The proof is not kept among the project's checks.
+
 Each commit was built to the clock tree with ``make cts`` in a work folder of its own, and both were checked with the
 target as of commit fd07f5d, ``make gate-enable-paths GATE_ENABLE_DESIGN=1_synth.odb`` and
 ``GATE_ENABLE_DESIGN=4_cts.odb``. The figures below come from the synthesized netlist and the clock-tree stage's
