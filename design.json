@@ -63,7 +63,7 @@
       "+test=workload",
       "+test=latency",
       "+test=mixed",
-      "+test=sequence",
+      "+test=sequence +then=tvalid_toggle",
       "+test=malformed",
       "+test=fill",
       "+test=conflicts",

@@ -278,10 +278,10 @@ class Case:
         if batch:
             self.packet(batch, gap=gap, pacing=pacing)
 
-    def sacrificial(self):
+    def sacrificial(self, pacing="full"):
         """Send the packet that the core discards after every reset."""
         messages = [self.add(0x3FFFFFFFFFFFFF0, locate=SUBSCRIBED[0]), self.trade(locate=SUBSCRIBED[0])]
-        self.packet(messages, sequence=self.rng.getrandbits(40), advance=False)
+        self.packet(messages, sequence=self.rng.getrandbits(40), advance=False, pacing=pacing)
 
     def sacrificial_tail(self, beats):
         """Send the tail of a packet cut by the reset, which carries no header."""
@@ -296,7 +296,9 @@ class Case:
                 packet_cycles = 0
                 for i, chunk in enumerate(chunks):
                     idle = packet.gap if i == 0 else 0
-                    if packet.pacing == "random":
+                    if packet.pacing == "toggle":
+                        idle = 1
+                    elif packet.pacing == "random":
                         idle += self.random_idle()
                     elif packet.pacing == "rate":
                         if bucket is None:
@@ -1036,9 +1038,35 @@ def event_full():
     return case
 
 
+def tvalid_toggle():
+    case = Case(
+        "tvalid_toggle", 113,
+        "Random traffic and packets cut inside their header, every beat offered after exactly one idle cycle, "
+        "the second phase with evt_ready backpressure",
+    )
+
+    def header_cuts(base):
+        for size in (1, 4, 15, 16, 17, 19):
+            case.packet([case.add(base + size)], advance=False, cut=size, pacing="toggle")
+        case.packet([], pacing="toggle")
+        case.packet([case.update("D", base), framed(b"Z" + case.rng.randbytes(40))], cut=model.HEADER_BYTES + 21 + 20,
+                    pacing="toggle")
+
+    for number in range(2):
+        if number:
+            case.new_phase()
+        case.subscribe_defaults()
+        case.sacrificial(pacing="toggle")
+        traffic = RandomTraffic(case, 0x0000_0005_0000_0000 + (number << 32))
+        traffic.run(300, pacing="toggle")
+        header_cuts(0x9400 + 0x100 * number)
+        traffic.run(300, pacing="toggle")
+    return case
+
+
 CASE_BUILDERS = (
     workload, latency, mixed, sequence, malformed, fill, conflicts, replace, ahb_traffic, resets, reset_packet,
-    event_full,
+    event_full, tvalid_toggle,
 )
 
 
@@ -1104,6 +1132,10 @@ def readme(cases):
         "Every handled message of ``event_full`` gives at least one event, and its packets follow each other with",
         "no idle cycles. Its cancels and replaces, 25 and 37 bytes long, bring more than one event every two cycles,",
         "so they outrun an ``evt_ready`` that is high in every other cycle.",
+        "",
+        "Every beat of ``tvalid_toggle`` has one idle cycle, so ``s_axis_tvalid`` is high in every other cycle while",
+        "the ingress keeps up. Its second phase follows a core reset and is meant to be run with ``evt_ready``",
+        "backpressure, so that some beats wait with ``s_axis_tvalid`` high until ``s_axis_tready`` rises.",
         "",
         "Cases",
         "-----",
