@@ -6,7 +6,7 @@ PYTHON ?= python3
 export TMPDIR ?= /tmp
 
 .PHONY: all test test-function test-cases test-place test-early test-floorplan test-scan test-xcheck model cases clean \
-  signoff signoff-handoff signoff-run signoff-scan signoff-final signoff-floorplan signoff-reserved signoff-coupling signoff-evidence signoff-margins
+  signoff signoff-handoff signoff-run signoff-scan signoff-final signoff-floorplan signoff-reserved signoff-coupling signoff-evidence signoff-margins formal-survivor30
 
 all: place
 
@@ -117,6 +117,10 @@ signoff-evidence:
 signoff-margins:
 	$(PYTHON) scripts/margins.py --signoff build/signoff/lumut_fh --final-check build/evidence/check_final.txt \
 	  --route-log $(FLOW_WORK)/logs/asap7/lumut_fh/$(FLOW_VARIANT)/5_4_eco.log --output build/evidence/margins.txt
+
+# Survivor 30 of the mutant draw, proved equivalent under the reset rule, outside CI
+formal-survivor30:
+	formal/survivor30.sh
 
 # Murphi models, outside CI
 model:

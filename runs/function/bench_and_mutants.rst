@@ -67,6 +67,60 @@ Each new check was seen to fail once, on copies kept out of the repository:
    * - An event queue that reloads its output register while an event waits
      - ``evt_data changed before evt_ready took it``
 
+Beats one idle cycle apart
+--------------------------
+
+The case ``tvalid_toggle`` offers every beat one cycle after the beat before was taken, so ``s_axis_tvalid`` is
+high in every other cycle while the ingress keeps up. It carries 600 random messages a phase, as in ``mixed``, and
+packets cut inside their header or inside a message (1,394 and 1,345 beats, 509 and 518 events). The first phase
+runs with ``evt_ready`` high. The second follows a core reset and runs with ``evt_ready`` high in half the cycles
+and stalls of 40 to 200 cycles, so that some beats wait for ``s_axis_tready``. The bench now puts a new random word
+on ``s_axis_tdata``, ``s_axis_tkeep`` and ``s_axis_tlast`` in every cycle with ``s_axis_tvalid`` low, for every
+run. Before, the word changed only once after each beat. The run checks that every beat was offered exactly one
+idle cycle after the one before and that the bus changed in every idle cycle, and then compares every event and
+counter with the model.
+
+``design.json`` already lists the twelve runs that the design check allows, so the case runs after ``sequence``
+in the same run, ``test=sequence,then=tvalid_toggle``, with a core reset between them. The whole run ends after
+17,719 core cycles::
+
+  bench: phase 1: 1394 beats offered, 0 not one idle cycle after the beat before
+  bench: phase 1: 1393 idle cycles, 1393 with a new random bus, 0 cycles with a beat waiting for s_axis_tready
+  bench: phase 2: 1345 beats offered, 0 not one idle cycle after the beat before
+  bench: phase 2: 1344 idle cycles, 1344 with a new random bus, 187 cycles with a beat waiting for s_axis_tready
+  bench: test tvalid_toggle ends after 17719 core cycles
+  BENCH PASS
+
+Both phases matched every event (509 of 509, 518 of 518) and every counter read, and ``INGRESS_STALLS`` read 187
+in the second phase, as the port saw. ``signoff run signoff/lumut_fh.toml --only design,bench,coverage,mutants``
+with three cores passed on the RTL of this change in 208 s:
+
+==============================  ==================================================
+Check                           Result
+==============================  ==================================================
+design                          14 of 14 items
+bench                           12 of 12 runs pass, 5.5 s simulating
+coverage, lines                 97.87 % (781 of 798)
+coverage, branches              96.85 % (307 of 317)
+mutants, whole draw             29 of 30 caught, survivor 30 as before
+mutants, control logic          20 of 20 caught
+==============================  ==================================================
+
+The same ``--only design,bench`` run passed on a copy of the RTL whose ingress input register is clocked in every
+cycle (the enable of ``u_input_gate`` tied high), which is how the ingress will look once ``s_axis_tvalid`` no
+longer drives that enable. Each new check was seen to fail once, on copies kept out of the repository:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bad input
+     - Result
+   * - Input register clocked in every cycle, and a beat taken on ``s_axis_tready`` alone
+     - ``tvalid_toggle`` run alone: ``missing events: 0 of 509 taken``, then ``PKT_DUPLICATE reads 510``;
+       every other run fails too
+   * - Beat 300 of a copy of ``tvalid_toggle/beats.hex`` with no idle cycle
+     - ``tvalid_toggle: 1393 of 1394 beats offered, 1 not one idle cycle after the beat before``
+
 Survivor 30
 -----------
 
@@ -95,8 +149,58 @@ passes all 12 runs. The pulse reaches ``MSG_TRUNCATED`` only when the reset last
 ``test_mode`` high and a ``core_rst_n`` pulse of one cycle. A copy of the bench that drives that pulse reads
 ``MSG_TRUNCATED`` as 1 after the reset taken on the second edge, for all three packet sets, and the RTL as written
 passes the same copy. The interface keeps ``test_mode`` low in functional operation and asks for a reset of at
-least four cycles, so no test within it can tell the mutant apart. This rests on reasoning and simulation. It was
-not proved, and the mutant proof did not decide it within its time.
+least four cycles, so no test within it can tell the mutant apart. The mutant check's own proof did not decide it
+within its time, and the check still lists it as a survivor.
+
+The mutant is now proved equivalent to the design at the outputs of ``lumut_parser`` under the reset rule of the
+interface specification (section Resets). ``make formal-survivor30`` writes the mutant into a copy of the parser
+and ingress, drives the design's parser and the mutant's from one reset synchronizer and the same inputs, and asks
+SBY (ABC ``scorr`` and ``pdr``) to prove every parser output equal in every step, with every flip-flop starting at
+zero. The parser is the smallest module that holds the flag and both of its readers, and the rest of the core
+sees it only through those outputs. Formal proofs, section Survivor 30, gives the method and the model.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Task
+     - Assumptions
+     - Result
+     - Time
+   * - ``rule``
+     - ``test_mode`` low, ``core_rst_n`` low for at least 4 cycles
+     - PASS, proved; after ``scorr`` four of the five comparisons are trivial, and ``counts`` closed in PDR
+       frame 14
+     - 133 s
+   * - ``cover``
+     - as ``rule``
+     - PASS; the mutant's flag differs from the design's in step 15, and a truncation after a reset is counted in
+       step 17
+     - 13 s
+   * - ``short_reset``
+     - ``test_mode`` free, ``core_rst_n`` low for at least 1 cycle
+     - FAIL, counterexample; ``counts`` differ in step 13
+     - 132 s
+   * - ``short_reset_functional``
+     - ``test_mode`` low, ``core_rst_n`` low for at least 1 cycle
+     - PASS, proved
+     - 162 s
+
+The make target passes only on PASS, PASS and FAIL in the first three tasks. It took 4 min 38 s and ended
+with::
+
+  formal: PASS survivor 30 is equivalent at the parser's outputs under the reset rule, and differs without it
+
+In the counterexample of ``short_reset`` the solver raises ``test_mode`` and holds ``rst`` high for a single
+``core_clk`` cycle. The mutant's flag loads its functional input at the only edge of that reset, both readers are
+cleared at the same edge, and the ``MSG_TRUNCATED`` pulse register of the mutant rises one cycle later while the
+design's stays low. This is the path that the reasoning above predicts. ``short_reset_functional`` was run once by
+hand and is not part of the target. It shows that with ``test_mode`` low the synchronizer alone stretches any fall
+of ``core_rst_n`` to at least two cycles of ``rst``, so the equivalence rests on ``test_mode`` being low rather than
+on the four-cycle minimum.
+
+The proof stands in for the kit's clock gate with a latch model, and makes the unknown value of a key-map lookup
+past the end of its table zero in both copies. It starts both copies from zeros, as the mutant check's own proofs
+do. Other start states, equal in both copies, were not tried.
 
 Earlier survivors
 -----------------
@@ -111,4 +215,6 @@ queue and load one a cycle, so the message spacings of the case become spacings 
 Not run
 -------
 
-Gate-level simulation was not run for this record. The ``event_full`` figures come from the second run only.
+Gate-level simulation was not run for this record, so ``tvalid_toggle`` has not run on a netlist. The
+``event_full`` figures come from the second run only. The copy with a free-running input register ran ``design``
+and ``bench`` only, without coverage or mutants. The survivor 30 proof is not part of ``make test``.
