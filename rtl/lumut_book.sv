@@ -38,6 +38,7 @@ module lumut_book
   localparam int EVENT_DEPTH = 8;
   localparam int COUNT_BITS = $clog2(EVENT_DEPTH + 1);
   localparam int SWEEP_BITS = 11;
+  localparam int CHANNELS = channel_count(BANKS);
 
   // Update carried down the pipeline
   typedef struct packed {
@@ -145,6 +146,7 @@ module lumut_book
   logic [7:0]              read_set;
   logic [BANKS-1:0][255:0] bank_read;
   logic [255:0]            return_word;
+  logic [CHANNELS-1:0][255:0] channel_write_data;
 
   // Match stage
   logic [255:0]            selected;
@@ -388,7 +390,7 @@ module lumut_book
       .enable     (enable),
       .write      (write_request[b]),
       .address    (address),
-      .write_data (write_data),
+      .write_data (channel_write_data[bank_channel(b, BANKS)]),
       .read_data  (bank_read[b])
     );
   end
@@ -516,6 +518,41 @@ module lumut_book
       write_data <= '0;
     end else begin
       write_data <= new_word;
+    end
+  end
+
+  // Copy the write data into each shared channel
+  // A copy loads only for writes into its own channel's banks, and also in reset for the sweep, so synthesis
+  // cannot merge it with the write register. Each channel's banks then take their write data from beside them
+  // rather than from the spine. A column against the spine takes the write register itself.
+  for (genvar c = 0; c < CHANNELS; c++) begin : gen_write_channel
+    if (channel_columns(c, BANKS) == 1) begin : gen_spine
+      assign channel_write_data[c] = write_data;
+    end else begin : gen_copy
+      logic [BANKS-1:0] members;
+      logic             copy_clk;
+      logic [255:0]     copy;
+
+      for (genvar b = 0; b < BANKS; b++) begin : gen_member
+        assign members[b] = bank_channel(b, BANKS) == c;
+      end
+
+      lumut_clock_gate u_copy_gate (
+        .clk         (clk),
+        .enable      (write_load && members[modify.bank] || rst),
+        .test_enable (test_enable),
+        .gated_clk   (copy_clk)
+      );
+
+      always_ff @(posedge copy_clk) begin
+        if (rst) begin
+          copy <= '0;
+        end else begin
+          copy <= new_word;
+        end
+      end
+
+      assign channel_write_data[c] = copy;
     end
   end
 

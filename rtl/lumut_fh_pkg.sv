@@ -92,4 +92,50 @@ package lumut_fh_pkg;
     logic [31:0] open_shares;
   } entry_t;
 
+  // Bank columns and channels of the floorplan
+  // Banks stand in columns of four, west to east. Each side of the spine pairs its columns around a shared
+  // channel from the outside in, and a side with an odd count keeps one column against the spine on its own.
+  localparam int COLUMN_BANKS = 4;
+
+  function automatic int bank_columns(int banks);
+    return (banks + COLUMN_BANKS - 1) / COLUMN_BANKS;
+  endfunction
+
+  function automatic int west_columns(int banks);
+    return (bank_columns(banks) + 1) / 2;
+  endfunction
+
+  function automatic int column_channel(int column, int banks);
+    int west;
+    int east;
+    west = west_columns(banks);
+    east = bank_columns(banks) - west;
+    if (column < west) begin
+      return column / 2;
+    end
+    if (east % 2 == 1) begin
+      return (west + 1) / 2 + (column - west + 1) / 2;
+    end
+    return (west + 1) / 2 + (column - west) / 2;
+  endfunction
+
+  function automatic int bank_channel(int bank, int banks);
+    return column_channel(bank / COLUMN_BANKS, banks);
+  endfunction
+
+  function automatic int channel_count(int banks);
+    return column_channel(bank_columns(banks) - 1, banks) + 1;
+  endfunction
+
+  function automatic int channel_columns(int channel, int banks);
+    int columns;
+    columns = 0;
+    for (int c = 0; c < bank_columns(banks); c++) begin
+      if (column_channel(c, banks) == channel) begin
+        columns++;
+      end
+    end
+    return columns;
+  endfunction
+
 endpackage
