@@ -2,18 +2,29 @@
 
 source [file join [file dirname [info script]] timing_summary.tcl]
 
-# No repair here
-# The closing build of 8f84df9 repaired slew, setup and hold on this
-# stage's parasitics and then routed every net globally again: 48 minutes
-# on 12 threads, 888 hold buffers (3,446 in the block against the target
-# of fewer than 3,000), and 7 ps of worst slack at the first detailed
-# route. With resistance-aware layer assignment (ENABLE_RESISTANCE_AWARE,
-# flow/config.mk) the same tree read -23.8 ps at SS on this stage's
-# parasitics, against -162.7 ps without it. The ECO stage repairs on the
-# routed wires' extracted parasitics.
+# Buffer long nets before the first detailed route
+# Only slew, capacitance and a wire-length bound are repaired here, so that
+# the first detailed route already carries the long nets' buffers and the
+# ECO only mends. Setup and hold wait for the ECO's extracted parasitics:
+# the closing build of 8f84df9 repaired both on this stage's parasitics
+# and then routed every net globally again, for 48 minutes on 12 threads
+# and 888 hold buffers (3,446 in the block against the target of fewer
+# than 3,000).
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
+set cells_before [llength [$block getInsts]]
+global_route -start_incremental
+repair_design -max_wire_length $::env(GRT_MAX_WIRE_LENGTH) -slew_margin 10 -cap_margin 10 -verbose
+detailed_placement
+set route_args [list -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt]
+if { [info exists ::env(ENABLE_RESISTANCE_AWARE)] && $::env(ENABLE_RESISTANCE_AWARE) } {
+  lappend route_args -resistance_aware
+}
+global_route -end_incremental {*}$route_args
+write_guides $::env(RESULTS_DIR)/route.guide
+estimate_parasitics -global_routing
+puts "Global route: repair_design added [expr { [llength [$block getInsts]] - $cells_before }] cells"
 
 # Report both corners on global-route parasitics
 report_corner_timing "Global route"

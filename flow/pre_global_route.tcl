@@ -1,9 +1,15 @@
 # Lumut-FH global route settings
 
-# Route the clock on M3 to M6
-# M7 carries the top level's buses on every third track, and a clock wire
-# beside them would couple into them (review case R13). M2 is left to the
-# cells' pin access.
+# Route signals on M2 to M6 and the clock on M3 to M6
+# M7 carries the top level's buses on every third track, and every free M7
+# track lies beside one of them, so any wire there couples into them
+# (review case R13). With resistance-aware layer assignment the closing
+# tree of c120a87 put 1,870 nets and 34,078 um on M7, and the coupling check
+# lost 123 ps of setup at SS on them. Kept off M7, the same tree read
+# -72.3 ps of setup at SS on global-route parasitics against -66.5 ps with
+# M7 (TNS -4,282 against -2,774 ps), with no overflow either way. M2 is left
+# to the cells' pin access.
+set_routing_layers -signal M2-M6
 set_routing_layers -clock M3-M6
 
 # Give M5 and M6 more of their tracks

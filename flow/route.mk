@@ -15,19 +15,21 @@ export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 16 -sink_cluster
   -clk_nets {clock_root_core_clk clock_root_ahb_hclk}
 
 # Routing
-# No repair on global-route parasitics (flow/global_route.tcl reports
-# only). The ECO stage after detailed routing repairs slew, capacitance,
-# setup and hold on the routed wires' extracted parasitics.
+# On global-route parasitics only slew, capacitance and wires longer than
+# GRT_MAX_WIRE_LENGTH (um) are repaired (flow/global_route.tcl). The ECO
+# stage after detailed routing repairs slew, capacitance, setup and hold on
+# the routed wires' extracted parasitics.
 # Hold is repaired with a 10 ps margin after the tree and a 12 ps margin in
 # the ECO.
 export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+export GRT_MAX_WIRE_LENGTH = 120
 
 CTS_SETTINGS = SKIP_CTS_REPAIR_TIMING HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN CTS_ARGS
 CTS_INPUTS = $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc $(call settings,$(CTS_SETTINGS)) \
   $(patsubst $(FLOW_ROOT)/%,%,$(SDC_FILE)) flow/cts.tcl flow/post_cts.tcl flow/clock_leaves.tcl flow/timing_summary.tcl
-GLOBAL_ROUTE_INPUTS = $(FLOW_STAMPS)/cts $(call settings,MIN_ROUTING_LAYER MAX_ROUTING_LAYER SKIP_INCREMENTAL_REPAIR ENABLE_RESISTANCE_AWARE GLOBAL_ROUTE_ARGS DONT_USE) \
+GLOBAL_ROUTE_INPUTS = $(FLOW_STAMPS)/cts $(call settings,MIN_ROUTING_LAYER MAX_ROUTING_LAYER SKIP_INCREMENTAL_REPAIR ENABLE_RESISTANCE_AWARE GLOBAL_ROUTE_ARGS DONT_USE GRT_MAX_WIRE_LENGTH) \
   flow/pre_global_route.tcl flow/global_route.tcl flow/timing_summary.tcl
 # The first detailed route stops after its first pass: it gives the wires
 # that the ECO stage extracts and repairs on, and the ECO stage then routes
@@ -38,7 +40,7 @@ DETAIL_ROUTE_INPUTS = $(FLOW_STAMPS)/global_route $(call settings,DETAIL_ROUTE_E
 ECO_INPUTS = $(FLOW_STAMPS)/detail_route $(call settings,ECO_HOLD_MARGIN ENABLE_RESISTANCE_AWARE GLOBAL_ROUTE_ARGS DONT_USE) flow/eco.tcl flow/extract.tcl flow/clock_leaves.tcl flow/eco_clock.tcl flow/pre_global_route.tcl flow/timing_summary.tcl
 FINAL_INPUTS = $(FLOW_STAMPS)/eco flow/final_report.tcl
 
-.PHONY: cts global_route detail_route eco final reserved-tracks return-path gate-enable-paths port-arrivals regrid-whatif grt-trial \
+.PHONY: cts global_route detail_route eco final reserved-tracks return-path bank-stages gate-enable-paths port-arrivals regrid-whatif grt-trial \
   routed-picture congestion-picture
 
 cts: place
@@ -74,6 +76,13 @@ reserved-tracks:
 # Worst return path from a bank macro in the routed block, at the slow corner
 return-path:
 	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/return_path.tcl RUN_LOG_NAME_STEM=return_path
+
+# Each bank's clock arrival and worst return, write and request slack at
+# the slow corner, on the final database (final) or the global route (grt)
+BANK_STAGES_SOURCE ?= final
+bank-stages:
+	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/bank_stages.tcl RUN_LOG_NAME_STEM=bank_stages_$(BANK_STAGES_SOURCE) \
+	  BANK_STAGES_SOURCE=$(BANK_STAGES_SOURCE)
 
 # Paths from the input ports to the clock-gate enables in the routed block,
 # at the slow corner; fails on any. GATE_ENABLE_DESIGN=1_synth.odb checks
