@@ -102,10 +102,11 @@ grt-trial:
 	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/grt_trial.tcl RUN_LOG_NAME_STEM=grt_trial_$(GRT_TRIAL_RESISTANCE_AWARE) \
 	  GRT_TRIAL_RESISTANCE_AWARE=$(GRT_TRIAL_RESISTANCE_AWARE)
 
-# Picture of the routed block from its GDS
+# Picture of the routed block: cells by unit, macros, and the routed
+# wires of two bits of the return and write buses
 routed-picture: final
-	klayout -zz -rd gds=$(FLOW_RESULTS)/6_final.gds -rd png=$(FLOW_ROOT)/runs/signoff/lumut_fh_routed.png \
-	  -r $(FLOW_ROOT)/flow/routed_picture.py
+	openroad -python -no_splash -exit $(FLOW_ROOT)/flow/routed_picture.py --odb $(FLOW_RESULTS)/6_final.odb \
+	  --png $(FLOW_ROOT)/runs/signoff/lumut_fh_routed.png
 
 # Congestion picture from the global route guides
 congestion-picture: global_route

@@ -10,8 +10,11 @@ in ASAP7 at a core clock of 1.171875 GHz, with 22 SRAM macros (20 order-table ba
 <img src="runs/signoff/lumut_fh_routed.png" alt="Routed slice, 20 banks" width="360">
 
 The picture is the routed block of the second closing build of 25 December (`runs/signoff/closing_run3.rst`),
-drawn from its GDS (M2 to M7 and the macro outlines): the front end against the west pins, the subscription column,
-bank columns with their channels, the spine with the update unit, and the event queue in the east.
+drawn by `make routed-picture` from its final database. The standard cells are coloured by unit in 3 um tiles, and
+the lines are the routed wires of bits 0 and 128 of the return bus (bank outputs through the return tree to the
+match register) and of the write bus (write register to the bank inputs). The front end sits against the west pins
+beside the subscription macros, the parser's stages and message queue fill the channel between the first two bank
+columns, the spine holds the lookup and update logic, and the event queue lines the east edge.
 
 **The design is not signed off.** Release 1.0 is still commit f60d81f (`runs/signoff/release_run.rst`, SIGNOFF FAIL,
 20 checks passed). The latest full build, the second closing build of 25 December, ran the flow of commit c120a87
