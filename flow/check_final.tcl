@@ -58,6 +58,19 @@ puts [format "INFO  utilization after repair: %.1f%% of the core (%.0f um2 cells
   [expr { 100.0 * ($cell_area + $macro_area) / $core_area }] $cell_area $macro_area $core_area \
   [expr { double([$die dx]) / $dbu }] [expr { double([$die dy]) / $dbu }] $die_area]
 
+# Report the spare cells by kind
+set spares [dict create]
+set spare_area 0.0
+foreach inst [$block getInsts] {
+  if { [regexp {^spare_([a-z0-9]+)_[0-9]+$} [$inst getName] -> kind] } {
+    dict incr spares $kind
+    set master [$inst getMaster]
+    set spare_area [expr { $spare_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu }]
+  }
+}
+set kinds [join [lmap kind [lsort [dict keys $spares]] { format "%d %s" [dict get $spares $kind] $kind }] ", "]
+puts [format "INFO  spare cells: %s, %.1f um2" [expr { $kinds eq "" ? "none" : $kinds }] $spare_area]
+
 # Report the hold buffers that the tree stage and the ECO stage added
 set hold_buffers 0
 foreach inst [$block getInsts] {

@@ -82,6 +82,7 @@ def check_outline(block, micron):
     # Count cells as synthesis and the scan scripts left them, as the floorplan was sized
     macro_area = 0
     cell_area = 0
+    spare_area = 0
     added_area = 0
     for inst in block.getInsts():
         master = inst.getMaster()
@@ -93,11 +94,14 @@ def check_outline(block, micron):
             added_area += master.getWidth() * master.getHeight()
         else:
             cell_area += master.getWidth() * master.getHeight()
+            if inst.getName().startswith("spare_"):
+                spare_area += master.getWidth() * master.getHeight()
     starting = 100.0 * (macro_area + cell_area) / area(core)
     present = 100.0 * (macro_area + cell_area + added_area) / area(core)
     report(abs(starting - UTILIZATION) <= UTILIZATION_TOLERANCE, "utilization",
            f"{starting:.1f}% before repair ({present:.1f}% now), target {UTILIZATION:.0f} +/- {UTILIZATION_TOLERANCE:.0f}; "
-           f"macros {macro_area / micron ** 2:.0f} um2, cells {cell_area / micron ** 2:.0f} um2, core {area(core) / micron ** 2:.0f} um2")
+           f"macros {macro_area / micron ** 2:.0f} um2, cells {cell_area / micron ** 2:.0f} um2 "
+           f"({spare_area / micron ** 2:.0f} um2 of them spare), core {area(core) / micron ** 2:.0f} um2")
 
 
 def check_settings(settings, block, tech):
@@ -380,6 +384,23 @@ def clock_root(iterm):
     return None
 
 
+def tied_spare(inst):
+    # A spare flop stays off the chains while a TIELO alone drives its inputs and its output is open
+    if not re.match(r"^spare_flop_\d+$", inst.getName()):
+        return False
+    for iterm in inst.getITerms():
+        net = iterm.getNet()
+        if iterm.isInputSignal():
+            drivers = [other for other in net.getITerms() if other.isOutputSignal()] if net is not None else []
+            if net is None or net.getBTerms() or len(drivers) != 1 or \
+                    not drivers[0].getInst().getMaster().getName().startswith("TIELO"):
+                return False
+        elif iterm.isOutputSignal() and net is not None:
+            if net.getBTerms() or any(other.isInputSignal() for other in net.getITerms()):
+                return False
+    return True
+
+
 def check_chains(block, chain_file):
     flops = {inst.getName(): inst for inst in block.getInsts() if inst.getMaster().getName().startswith("SDFH")}
     listed = {}
@@ -423,9 +444,13 @@ def check_chains(block, chain_file):
     names = {inst.getName().replace("\\", ""): inst for inst in block.getInsts()}
     prefixes = {found.group(1) for name in names if (found := re.match(r"^(.*)\.meta(\[\d+\])?\$", name))}
     plain = []
+    spares = 0
     for name, inst in names.items():
         master = inst.getMaster().getName()
         if not re.match(r"^(DFF|DHL|DLL|SDFL)", master):
+            continue
+        if tied_spare(inst):
+            spares += 1
             continue
         stage = re.match(r"^(.*)\.(meta|q)(\[\d+\])?\$", name)
         if stage and stage.group(1) in prefixes:
@@ -433,7 +458,8 @@ def check_chains(block, chain_file):
         if master.startswith("DFFASRHQN") and name.startswith("u_reset_sync."):
             continue
         plain.append(f"{name} ({master})")
-    report(not plain, "no functional flop without scan", f"{len(plain)} plain flops besides the synchronizers" +
+    report(not plain, "no functional flop without scan",
+           f"{len(plain)} plain flops besides the synchronizers and {spares} tied-off spare flops" +
            (f"; {', '.join(plain[:4])}" if plain else ""))
 
     # Compare with the listed order

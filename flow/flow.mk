@@ -39,7 +39,7 @@ FLOORPLAN_INPUTS = $(FLOW_STAMPS)/synth $(call settings,$(FLOORPLAN_SETTINGS)) \
   flow/outline.tcl flow/geometry.tcl flow/tracks.tcl flow/pins.tcl \
   flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl flow/pdn_check.tcl pins/lumut_fh.pins
 GLOBAL_PLACE_INPUTS = $(FLOW_STAMPS)/floorplan $(call settings,$(GLOBAL_PLACE_SETTINGS)) \
-  flow/post_global_place.tcl flow/scan_stitch.tcl
+  flow/post_global_place.tcl flow/scan_stitch.tcl flow/spare_cells.tcl
 PLACE_INPUTS = $(FLOW_STAMPS)/global_place $(call settings,$(PLACE_SETTINGS)) \
   flow/place.tcl flow/repair.tcl
 

@@ -19,3 +19,5 @@ foreach group [$region getGroups] {
 }
 odb::dbRegion_destroy $region
 puts "Placement: event queue fence released, $members cells were held in it"
+
+source [file join [file dirname [info script]] spare_cells.tcl]

@@ -35,6 +35,17 @@ odb.dbBox.create(pin, layer, die.xMax() - width, low, die.xMax(), high)
 pin.setPlacementStatus("PLACED")
 print(f"make_bad_database: {port.getName()} moved to the east edge")
 
+# Clock a spare flop from a scan flop's clock net
+spare = next((inst for inst in block.getInsts() if inst.getName().startswith("spare_flop_")), None)
+if spare is None:
+    sys.exit("make_bad_database: the database holds no spare flop")
+scan = next(inst for inst in block.getInsts() if inst.getMaster().getName().startswith("SDFH"))
+clock = spare.findITerm("CLK")
+clock.getNet().setDoNotTouch(False)
+clock.disconnect()
+clock.connect(scan.findITerm("CLK").getNet())
+print(f"make_bad_database: {spare.getName()} clocked from {scan.findITerm('CLK').getNet().getName()}")
+
 # Write the copy beside its own chain order
 os.makedirs(os.path.dirname(os.path.abspath(bad)), exist_ok=True)
 odb.write_db(db, bad)
