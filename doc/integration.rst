@@ -225,6 +225,98 @@ cells, which have only an inverting output, so every chain inverts, and your pat
 are stitched after placement. Until then ``scan_out`` is tied low; on the closing build each core chain holds 617 flops. Each
 scan port has a 3.0 ns budget each way in shift mode.
 
+Spare cells
+-----------
+
+The block carries spare gates and flops for metal-only ECOs. ``flow/spare_cells.tcl`` adds them at the end of
+global placement, after the scan chains are stitched and before timing repair and the clock tree. The core is divided
+into 10 columns and 9 rows of tiles of 39.1 x 40.3 um, and every tile that holds at least 1 um2 of logic gets one
+cluster. The cluster is set beside the logic cell nearest the tile centre, so it never lands on a macro or its halo,
+and detailed placement legalizes it. Tiles that the SRAM macros fill get none.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instances
+     - Cell
+     - Per cluster
+     - In the block
+   * - ``spare_nand2_<n>``
+     - ``NAND2x1_ASAP7_75t_L``
+     - 2
+     - 146
+   * - ``spare_nor2_<n>``
+     - ``NOR2x1_ASAP7_75t_L``
+     - 2
+     - 146
+   * - ``spare_inv_<n>``
+     - ``INVx1_ASAP7_75t_L``
+     - 2
+     - 146
+   * - ``spare_aoi22_<n>``
+     - ``AOI22x1_ASAP7_75t_L``
+     - 1
+     - 73
+   * - ``spare_flop_<n>``
+     - ``DFFHQNx1_ASAP7_75t_L``
+     - 1
+     - 73
+   * - ``spare_tie_<n>``
+     - ``TIELOx1_ASAP7_75t_L``
+     - 1
+     - 73
+
+The counts are from the placement run of commit 2ff8e7b (``make place``): 73 clusters, 657 cells and 67.1 um2, which
+is 0.99% of the standard-cell area after global placement. The spares are counted in the utilization, which rose
+from 48.3% to 48.4% of the core before repair. Legalization moved them 1.7 um on average and 11.6 um at most.
+Another placement can give another number of clusters.
+
+Every input of a cluster, the flop's ``CLK`` and ``D`` included, is on the net ``spare_tie_net_<n>`` of the
+cluster's own tie cell, and every output is open. A spare flop therefore has no clock, never toggles and is on no
+scan chain. The floorplan check of ``make test-floorplan`` accepts a flop off the chains only while it is tied off in
+this way. A spare flop that an ECO connects is reported there as a flop without scan, and scan test does not cover it.
+
+The gates, ties and tie nets are marked do-not-touch, so that timing repair and the later stages leave them as they
+are. The flops are not marked, because a do-not-touch flop stops the clock tree builder (ODB-0370). Before an ECO
+takes a pin off a tie net, you must clear the mark on that net and on the spare (``setDoNotTouch 0``), since OpenDB
+refuses to disconnect a pin from a do-not-touch net (ODB-0372).
+
+You find the spares by name. In OpenROAD, ``get_cells spare_nand2_*`` lists every spare NAND2. A spare is free while
+each of its inputs is still on a ``spare_tie_net_*`` net. This procedure returns the free spare of a kind nearest to a
+point given in microns, for example ``nearest_spare flop 200 180``:
+
+.. code-block:: tcl
+
+   proc nearest_spare {kind x y} {
+     set block [ord::get_db_block]
+     set micron [$block getDbUnitsPerMicron]
+     set best ""
+     set best_distance 0
+     foreach inst [$block getInsts] {
+       if {![regexp "^spare_${kind}_\[0-9\]+\$" [$inst getName]]} {
+         continue
+       }
+       set unused 1
+       foreach iterm [$inst getITerms] {
+         set net [$iterm getNet]
+         if {[$iterm isInputSignal] && ($net eq "NULL" || ![string match spare_tie_net_* [$net getName]])} {
+           set unused 0
+         }
+       }
+       lassign [$inst getLocation] inst_x inst_y
+       set distance [expr {abs($inst_x / double($micron) - $x) + abs($inst_y / double($micron) - $y)}]
+       if {$unused && ($best eq "" || $distance < $best_distance)} {
+         set best $inst
+         set best_distance $distance
+       }
+     }
+     return $best
+   }
+
+With the spares in, that run passed ``make test-early test-floorplan test-scan`` (the early sign-off run, the
+floorplan, scan and supply checks and the scan flush of all 16 chains). A whole sign-off run, with its equivalence,
+structure, gate-level simulation and power checks, has not yet been made on a routed block with spares.
+
 What the top level must budget
 ------------------------------
 
