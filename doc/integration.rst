@@ -266,10 +266,10 @@ and detailed placement legalizes it. Tiles that the SRAM macros fill get none.
      - 1
      - 73
 
-The counts are from the placement run of commit 2ff8e7b (``make place``): 73 clusters, 657 cells and 67.1 um2, which
-is 0.99% of the standard-cell area after global placement. The spares are counted in the utilization, which rose
-from 48.3% to 48.4% of the core before repair. Legalization moved them 1.7 um on average and 11.6 um at most.
-Another placement can give another number of clusters.
+The counts are from the placement run of commit 2ff8e7b (``make place``, run record *Spare cells*): 73 clusters, 657
+cells and 67.1 um2, which is 0.99% of the standard-cell area after global placement. The spares are counted in the
+utilization, which rose from 48.3% to 48.4% of the core before repair. Legalization moved them 1.7 um on average and
+11.6 um at most. Another placement can give another number of clusters.
 
 Every input of a cluster, the flop's ``CLK`` and ``D`` included, is on the net ``spare_tie_net_<n>`` of the
 cluster's own tie cell, and every output is open. A spare flop therefore has no clock, never toggles and is on no
@@ -314,8 +314,9 @@ point given in microns, for example ``nearest_spare flop 200 180``:
    }
 
 With the spares in, that run passed ``make test-early test-floorplan test-scan`` (the early sign-off run, the
-floorplan, scan and supply checks and the scan flush of all 16 chains). A whole sign-off run, with its equivalence,
-structure, gate-level simulation and power checks, has not yet been made on a routed block with spares.
+floorplan, scan and supply checks and the scan flush of all 16 chains), and every spare came through the clock tree
+stage in place and tied off. A whole sign-off run, with its equivalence, structure, gate-level simulation and power
+checks, has not yet been made on a routed block with spares.
 
 What the top level must budget
 ------------------------------

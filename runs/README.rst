@@ -34,6 +34,8 @@ tree use ideal clocks, so hold is not yet repaired or judged there. Area is the 
                            ECO of 8f84df9, sign-off
   signoff/closing_run3     floorplan on from c120a87,   -70.7     -687     +20.9 SS, +2.4 FF    0         0      7,711
                            sign-off
+  placement/spare_cells    clock tree, spare cells of   -56.8     -2,004   +11.6 SS, -0.2 FF    n/a       n/a    7,774
+                           2ff8e7b
   =======================  ==========================  ========  =======  ===================  ========  =====  ==========
 
 Records:
@@ -69,3 +71,5 @@ Records:
   hung on an earlier tap, useful skew at capture registers.
 - ``signoff/closing_run3.rst``: the second closing build of 25 December, from the floorplan on at c120a87, stage by
   stage, its sign-off verdict and the project's own checks.
+- ``placement/spare_cells.rst``: spare gate and flop clusters added after global placement, their count and area,
+  the scan check's rule for them, and their effect on placement and the clock tree.
