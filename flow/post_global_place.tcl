@@ -21,3 +21,4 @@ odb::dbRegion_destroy $region
 puts "Placement: event queue fence released, $members cells were held in it"
 
 source [file join [file dirname [info script]] select_gates.tcl]
+source [file join [file dirname [info script]] spare_cells.tcl]
