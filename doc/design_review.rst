@@ -4,8 +4,9 @@ Lumut-FH design review
 The plan was reviewed against the requirements before design work began, by reviewers who had no part in it. Each
 finding below was shown with a concrete failing case, and the plan was then fixed. Findings R1 to R10 come from that
 review. R11 to R13 are further cases in the reset and layout plans, R14 comes from the change of the bank count after
-the first synthesis, and R15 from the check of clock-gate enables on the routed block. They are recorded in the same
-form.
+the first synthesis, and R15 from the check of clock-gate enables on the routed block. R16 to R19 come from the
+closing builds of release 1.0's successors and from a fresh review of sections Channels, Budgets and Return stage of
+the specification, made before the return tree was rebuilt. They are recorded in the same form.
 
 .. list-table::
    :header-rows: 1
@@ -123,7 +124,9 @@ form.
        the worst paths, and the block already misses timing without them (-221.3 ps setup and -9.3 ps hold in this
        analysis), so the case fails until it closes. 795 nets run 18,540 um
        of M7 beside a reserved track.
-     - ``make signoff-coupling``, which fails unless every case keeps non-negative slack with the wires.
+     - ``make signoff-coupling``, which fails unless every case keeps non-negative slack with the wires. Since
+       the closing build of c120a87 (1,870 nets and 34,078 um of M7, -195.1 ps of setup at SS with the wires)
+       the global router keeps every signal on M2 to M6.
    * - R14
      - With ``BANKS`` set to 20 after the first synthesis, bank and set are a remainder and a quotient of the 58-bit
        key by 20. The book builder computed them in the cycle that loads the parsed-message register, where a
@@ -141,3 +144,44 @@ form.
      - The ingress data register loads on every cycle from the free clock and has no gate. The registered valid bit
        qualifies it, so ``s_axis_tready``, latency and the counters do not change.
      - Run ``tvalid_toggle`` (``s_axis_tvalid`` toggling every cycle), and ``make gate-enable-paths``.
+   * - R16
+     - The return tree was one AND-OR expression over all banks, which synthesis restructured freely. In the closing
+       build of c120a87 the macro read pins ran up to 217.7 um to their first gate, a reduction gate mixed banks of
+       different columns, and the worst path (bank 3's ``rd_out[101]`` to ``match_word[101]``) spent 148.8 ps in
+       one AO221x1 and 114.3 ps in a BUFx3 with its wire, -70.7 ps at SS.
+     - high
+     - One select gate a bit beside each macro's read pins, one reduction per channel where its crossing leaves,
+       and a final OR at the match register, held apart by kept nets and placed by the placement stage. Synthesis
+       keeps nets, not gates, so the placement stage stops (FLW-0033, FLW-0034) unless every select gate takes its
+       read pin and has a load. The fresh review found that a stand-alone synthesis of the tree with another script
+       left the channel banks' gates without a load. The flow's own synthesis gives each of the 5,120 gates one
+       load.
+     - ``make bank-stages`` on the global route and on the final database. The trial build's global route reads
+       the return stage met in every bank at SS (+30.7 ps at the least, against -1.1 ps for the build of c120a87
+       on its own global route).
+   * - R17
+     - The write data reached the 20 macros over one broadcast from the spine through chains of BUFx2 and BUFx3
+       from the placement repair, 644 ps of the path from ``write_data[133]`` to bank 3 (-42.7 ps at SS in the
+       closing build of c120a87).
+     - medium
+     - Each shared channel has its own copy of the write register, loaded only for writes into its banks and in
+       reset. The review showed the cost: a copy beside its macros has less wire to meet the macros' hold, so hold
+       repair grows (2,285 hold buffers after the tree, against 1,681 in a trial without the copies and without
+       the change of R15), and the wire from the update unit to the copies joins the modify stage. Banks 3 and 7, the
+       north end of channel A, still read -15.8 and -17.2 ps of write slack on the trial build's global route.
+     - ``make bank-stages``, and the hold-buffer count of the clock-tree stage against the target of fewer than
+       3,000.
+   * - R18
+     - The package counted the columns as ``BANKS`` / 4 and the floorplan script as (``BANKS`` + 3) / 4. At 13 to
+       15 and 17 to 19 banks synthesis stopped on an index, and a Verilator build dropped the reads of the banks
+       past the last whole column.
+     - low
+     - The package counts columns as the floorplan script does. The build is at 20 banks, where both agree.
+     - Elaboration through read_slang at 12, 13, 16, 18 and 20 banks.
+   * - R19
+     - The ECO judged long nets on Steiner estimates and then routed every net again, so its buffering did not
+       survive the route: 91 pins over the slew limit at SS in the closing build of c120a87.
+     - medium
+     - The global-route stage repairs slew, capacitance and wires over 120 um on its own parasitics and routes the
+       changes incrementally, so the first detailed route carries the long nets' buffers and the ECO only mends.
+     - The electrical checks of the sign-off run.

@@ -358,11 +358,14 @@ enables and write strobes need about 540. The return bus therefore stays in the 
 285 tracks, which leaves a margin of about 175. The write bus runs over the bank columns on M5, which the macros
 leave free, and drops into the channel at each bank. A 33.25 um column has 692 M5 tracks, less the power straps.
 
-Column 3 has no channel. Its pins face the spine, and its bank-local logic is placed there. The return tree reduces
-two halves of ``BANKS`` / 2 = 10 banks, then a final select in the spine, level with the update unit, joins them.
-Banks 0 to 9 are the eight banks of channel A and the south two of column 3, and banks 10 to 19 are the north two of
-column 3 and the eight of channel B. The crossings into the spine run on M6, over columns 2 and 3 from channel A and
-over column 4 from channel B. In the placed design the farthest bank read pin, on bank 3 in column 1, is about 270 um
+Column 3 has no channel. Its pins face the spine, and its bank-local logic is placed there. The return tree is
+built along this layout. Each bank's word is selected at its macro, by one AND gate a bit that stands beside the read
+pins, so the wire out of the bank starts at a gate that can be sized. The eight banks of a channel are reduced in
+the channel, and the four banks of column 3 in the spine. A final OR at the match register joins the three channel
+words. The crossings into the spine run on M5 and M6, over columns 2 and 3 from channel A and over column 4 from
+channel B. Synthesis keeps the nets between the levels (``u_book.u_return_tree.bank_word`` and ``channel_word``),
+and the placement stage moves each select gate next to its read pin after global placement. The grouping of columns
+into channels is computed in the package from ``BANKS``, in the same way as the floorplan script's layout. In the placed design the farthest bank read pin, on bank 3 in column 1, is about 270 um
 of Manhattan distance from the middle of the registers that capture the return word, against about 240 um in the plan
 at 16 banks.
 

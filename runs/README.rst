@@ -36,6 +36,11 @@ tree use ideal clocks, so hold is not yet repaired or judged there. Area is the 
                            sign-off
   placement/spare_cells    clock tree, spare cells of   -56.8     -2,004   +11.6 SS, -0.2 FF    n/a       n/a    7,774
                            2ff8e7b
+  route/return_tree        clock tree, return tree and  -91.6     -2,894   +6.0 SS, -19.5 FF,   n/a       n/a    n/a
+  (trial B)                select gates, no write                         1,681 buffers
+                           copies
+  route/return_tree        global route, return tree,   -32.8     -1,254   +5.5 SS, -23.6 FF,   0 (GR)    n/a    n/a
+  (trial A)                write copies, 2332978                          2,285 buffers
   =======================  ==========================  ========  =======  ===================  ========  =====  ==========
 
 Records:
@@ -73,3 +78,6 @@ Records:
   stage, its sign-off verdict and the project's own checks.
 - ``placement/spare_cells.rst``: spare gate and flop clusters added after global placement, their count and area,
   the scan check's rule for them, and their effect on placement and the clock tree.
+- ``route/return_tree.rst``: the return tree built along the floorplan, the write-data copies, the select gates at
+  the read pins and the signals kept off M7, judged on two trial builds at the clock tree and the global route
+  (``make bank-stages``).

@@ -25,9 +25,13 @@ budget and hold were met, and failed only on the pending rows that still listed 
 - setup -70.7 ps at SS in func mode (61 endpoints, on the return stage's bank-select mux); met at TT and FF;
 - 91 pins over the slew limit at SS (53 at TT, 48 at FF).
 
-`signoff/pending` now lists those two, each with its attempts. With it, `signoff run --only
-clocks,electrical,slack,ir` on that build's database gives clocks and ir PASS, electrical and slack OPEN (a run with `--only` is no
-sign-off).
+Since that build the return tree is built along the floorplan, each shared channel has its own copy of the write
+register, signals are kept off M7, long nets are buffered at the global route, the ingress register no longer has a
+clock gate, and spare cells are placed (`runs/route/return_tree.rst`, review cases R15 to R19). A trial build of
+these changes met the return stage in every bank on its global route, but none of them has yet been routed in
+detail or judged by the sign-off command, so the figures below are still those of c120a87. `signoff/pending` is
+empty for the next closing build, and `make signoff` now ends with the sign-off command's verdict and counts its
+run as passed only on SIGNOFF PASS.
 
 ## Targets and results
 
@@ -101,6 +105,7 @@ Other targets:
 | `make reserved-coupling` | review case R13 on the final database, report in `build/handoff/coupling/report.txt` |
 | `make return-path` | the worst path from a bank macro of the routed block at SS |
 | `make gate-enable-paths` | every path from an input port to a clock-gate enable of the routed block at SS; fails on any. `GATE_ENABLE_DESIGN=1_synth.odb` or `4_cts.odb` checks that stage |
+| `make bank-stages BANK_STAGES_SOURCE=final` or `=grt` | each bank's clock arrival and worst return, write and request slack at SS, on the final database or the global route |
 | `make port-arrivals` | the clock arrivals of the port registers of the routed block by leaf, at SS and FF |
 | `make grt-trial GRT_TRIAL_RESISTANCE_AWARE=0` or `=1` | a global route of the clock-tree database without or with resistance-aware layer assignment, timed on its parasitics |
 | `make regrid-whatif REGRID_ODB=...` | a copy of the routed database with the grid of `flow/pdn.tcl` drawn again, for a drop analysis only |
@@ -116,7 +121,10 @@ for the nets that the repair makes or changes, puts delay cells in front of hold
 legalizes only what changed and routes every net again, globally and in detail. Before its repair it pads the
 early leaves of port registers and delays the clock of registers that capture failing setup paths, on the routed
 arrivals (`flow/clock_leaves.tcl`). Its hold repair also sees the shift-mode bound on `core_rst_n`. The global
-routes use resistance-aware layer assignment (`ENABLE_RESISTANCE_AWARE`); the global-route stage only reports.
+routes use resistance-aware layer assignment (`ENABLE_RESISTANCE_AWARE`) and keep signals on M2 to M6. The
+global-route stage repairs only slew, capacitance and wires longer than 120 um, on its own parasitics, before the
+first detailed route. After global placement the placement stage moves each bank's select gates next to its read
+pins (`flow/select_gates.tcl`) and adds the spare cells (`flow/spare_cells.tcl`).
 
 ## Layout of the repository
 
@@ -160,10 +168,16 @@ Closed:
 
 Open:
 
-- Setup at SS, -70.7 ps on the return stage's bank-select mux (closing build of 8f84df9: -160.2 ps). Resistance-aware
-  global routes (`runs/route/resistance_aware.rst`) and useful skew in the ECO took it there; the ECO's repair reaches
-  +0.6 ps on its estimates and the route does not keep it (`runs/route/repair_reroute.rst`).
-- 91 slew misses at SS, on nets that the ECO's repair judges on estimates and then routes again.
+- Setup at SS, -70.7 ps on the return stage's bank-select mux in the second closing build (closing build of
+  8f84df9: -160.2 ps). The return tree is now built along the floorplan (review case R16), and a trial build's
+  global route meets the return stage in every bank (+30.7 ps at the least) but still misses the write stage at
+  banks 3 and 7 (-15.8 and -17.2 ps) and the `evt_data` outputs (-32.8 ps before the ECO's clock edits); no
+  detailed route of it has been timed (`runs/route/return_tree.rst`).
+- 91 slew misses at SS in the second closing build, on nets that the ECO's repair judged on estimates and then
+  routed again. The global-route stage now buffers long nets before the first detailed route (review case R19);
+  not yet routed.
+- The write-data copies add hold buffers (2,285 after the tree in the trial build, against 1,958 in the second
+  closing build), so the target of fewer than 3,000 has less room for the ECO's repair.
 - The clock tree: 521.1 ps mean insertion and 110.2 ps spread at SS after repair (flow estimate) against 350 and
   50 ps.
 - `s_axis_tvalid` reaches the ingress register's clock-gate enable in the same cycle (`make gate-enable-paths`
@@ -172,8 +186,11 @@ Open:
 - Review case R13: with a wire on every reserved M7 track, the second closing build loses 123.0 ps of setup at SS
   (-72.05 to -195.06 ps) and its hold at FF falls to -1.98 ps with the clock nets' coupling doubled; resistance-aware
   routing put 34,078 um of signal M7 beside the reserved tracks (the closing build of 8f84df9 lost 3.65 ps there).
-  The check fails (`runs/signoff/r13_coupling.txt`); a route that keeps signal wires off those tracks was not tried.
-- One mutant survives (survivor 30, a lost reset of the ingress's header-truncation pulse); by reasoning it is
-  equivalent, since the reset lasts at least two cycles outside test mode, but no proof was made.
+  The check fails (`runs/signoff/r13_coupling.txt`). The global router now keeps every signal off M7, which cost
+  about 6 ps of setup on a global-route trial of that build's tree; no routed build of it has been checked.
+- Survivors of the mutant draw. Survivor 30 (a lost reset of the ingress's header-truncation pulse) is proved
+  equivalent under the reset rule by `make formal-survivor30`, and the sign-off command still lists it because its
+  own proof does not decide it. The ingress change of f89f9fb moved the draw, which now also leaves survivor 109
+  (`!discard` held at 1 in the ingress's body-beat term) with no test or proof yet.
 - The ingress-to-neighbor reset: the event link carries no sign of a core reset, so the neighbor must be reset with
   the core (interface specification, section Resets).
