@@ -6,7 +6,8 @@ PYTHON ?= python3
 export TMPDIR ?= /tmp
 
 .PHONY: all test test-function test-cases test-place test-early test-floorplan test-scan test-xcheck model cases clean \
-  signoff signoff-checks signoff-handoff signoff-run signoff-scan signoff-final signoff-floorplan signoff-reserved signoff-coupling signoff-evidence signoff-margins formal-survivor30
+  signoff signoff-checks signoff-handoff signoff-run signoff-scan signoff-final signoff-floorplan signoff-reserved signoff-coupling signoff-evidence signoff-margins formal-survivor30 \
+  formal-survivor109 formal-survivors
 
 all: place
 
@@ -129,9 +130,15 @@ signoff-margins:
 	$(PYTHON) scripts/margins.py --signoff build/signoff/lumut_fh --final-check build/evidence/check_final.txt \
 	  --route-log $(FLOW_WORK)/logs/asap7/lumut_fh/$(FLOW_VARIANT)/5_4_eco.log --output build/evidence/margins.txt
 
-# Survivor 30 of the mutant draw, proved equivalent under the reset rule, outside CI
+# Survivors of the mutant draw, each proved equivalent, outside CI
 formal-survivor30:
 	formal/survivor30.sh
+
+formal-survivor109:
+	formal/survivor109.sh
+
+formal-survivors:
+	$(call run-checks,formal-survivor30 formal-survivor109)
 
 # Murphi models, outside CI
 model:

@@ -202,6 +202,76 @@ The proof stands in for the kit's clock gate with a latch model, and makes the u
 past the end of its table zero in both copies. It starts both copies from zeros, as the mutant check's own proofs
 do. Other start states, equal in both copies, were not tried.
 
+Survivor 109
+------------
+
+::
+
+  survivor 109 (control): rtl/lumut_ingress.sv:91: '!discard' stuck at 1, in the logic of u_parser.u_ingress.body_beat
+
+The draw on the ingress that loads its input register on the free clock holds this survivor besides survivor 30.
+The mutant drops the ``discard`` term from ``body_beat``, so a beat that the ingress takes while it discards would
+pass on as a message body beat if ``position`` stood at the body beat. It never does. Only ``rst`` sets ``discard``,
+and the same reset puts ``position`` at the header beat. ``position`` does not advance while ``discard`` is set, and
+the tlast that ends the discard returns it to the header beat. The term is therefore redundant in ``body_beat``, and
+no test can kill the mutant. The same term is needed in ``header_beat``, because a discard holds ``position`` at the
+header beat.
+
+``make formal-survivor109`` proves the mutant equivalent to the design at every output of ``lumut_ingress``, the
+smallest module that holds it. The miter drives the design's ingress and the mutant from the same inputs, all of them
+free, ``rst`` included, and asks SBY (ABC ``pdr``) to prove the two sets of outputs equal in every step. Formal
+proofs, section Survivor 109, gives the method. The two variants that must fail show that the miter can tell an
+ingress that is not equivalent apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Task
+     - Mutant and start state
+     - Result
+     - Time
+   * - ``equivalent``
+     - survivor 109, every flip-flop at zero
+     - PASS, proved in PDR frame 6
+     - 1 s
+   * - ``reset_start``
+     - survivor 109, every flip-flop free, ``rst`` high in the first step
+     - PASS, proved
+     - 3 s
+   * - ``cover``
+     - survivor 109, every flip-flop at zero
+     - PASS; a beat is taken while discarding in step 3, and a body beat of an accepted packet passes on after a
+       discarded packet in step 6
+     - 0 s
+   * - ``body_stuck0``
+     - ``!discard`` of ``body_beat`` stuck at 0
+     - FAIL, counterexample; ``beat_valid`` differs in step 4
+     - 1 s
+   * - ``header_stuck1``
+     - ``!discard`` of ``header_beat`` stuck at 1
+     - FAIL, counterexample; ``header_truncated`` differs in step 4
+     - 1 s
+
+The target took 6 s and ended with::
+
+  formal: PASS survivor 109 is equivalent at the ingress outputs, and both variants differ
+
+In the counterexample of ``body_stuck0`` a packet starts from the zero state, which has ``discard`` low, and its
+body beat is taken in step 4, where the design raises ``beat_valid`` and the variant does not. In that of
+``header_stuck1`` the solver resets the ingress in step 0 and offers a one-beat packet, which the design discards
+and the variant parses as a header cut short, so only the variant pulses ``header_truncated``. The target was also
+seen to fail on two copies kept out of the repository. With the mutant writer pointed at ``header_beat`` in place of
+``body_beat``, ``equivalent`` and ``reset_start`` failed and the target ended with ``formal: FAIL expected PASS,
+PASS, PASS, FAIL and FAIL``. With the ``discard`` term missing from ``body_beat`` in the RTL, the mutant writer
+stopped with ``FAIL '!discard' in the assignment of body_beat: found 0 times, expected once``.
+
+``make formal-survivors`` runs both survivor proofs in turn. It passed in 4 min 59 s, of which survivor 30 took
+294 s and survivor 109 6 s.
+
+``signoff run signoff/lumut_fh.toml --only design,bench,coverage,mutants`` with three cores passed on the same RTL in
+4 min 13 s (mutants 252 s). It still lists survivor 109 in the line above, and survivor 30 at
+``rtl/lumut_ingress.sv:180``, because the mutant check does not read these proofs.
+
 Earlier survivors
 -----------------
 
@@ -217,4 +287,5 @@ Not run
 
 Gate-level simulation was not run for this record, so ``tvalid_toggle`` has not run on a netlist. The
 ``event_full`` figures come from the second run only. The copy with a free-running input register ran ``design``
-and ``bench`` only, without coverage or mutants. The survivor 30 proof is not part of ``make test``.
+and ``bench`` only, without coverage or mutants. Neither survivor proof is part of ``make test``, and the mutant
+check still lists both survivors.
