@@ -33,20 +33,41 @@ foreach pin $registers {
 }
 set register_mean [expr { $total / [llength $registers] }]
 
+# Worst path of a stage: its slack, its launch clock's late arrival and its capture clock as the check takes it, in ps
+proc worst_path { args } {
+  set path_end [lindex [find_timing_paths {*}$args -path_delay max -group_path_count 1 -sort_by_slack] 0]
+  if { $path_end eq "" } {
+    utl::error FLW 82 "No timed path for $args."
+  }
+  set slack [expr { [$path_end slack] * 1e12 }]
+  set capture [expr { [$path_end target_clk_delay] * 1e12 }]
+
+  # Take the launch register before any other query, which frees the path
+  set launch ""
+  if { [lindex $args 0] eq "-to" } {
+    set start [[[$path_end path] start_path] pin]
+    set clock_pins [get_pins -of_objects [get_cells -of_objects $start] -filter "is_clock"]
+    set launch [get_property [lindex $clock_pins 0] arrival_max_rise]
+  }
+  return [list $slack $launch $capture]
+}
+
 # Report each bank's clock and its three stages
 set out [open $::env(REPORTS_DIR)/bank_stages.rpt w]
 puts $out [format "Bank stages at the slow corner (%s), register mean clock arrival %.1f ps" \
   $::env(BANK_STAGES_SOURCE) $register_mean]
-puts $out [format "%-5s %10s %10s %10s %10s %10s" Bank "Clock ps" "Offset ps" "Return" "Write" "Request"]
+puts $out "Clock: the macro's late clock arrival. Capture: the worst return path's capture clock as its check takes it."
+puts $out "Launch: the late clock arrival of the worst write path's launch register. Slacks and clocks in ps."
+puts $out [format "%-5s %8s %8s %8s %8s %8s %8s %8s" Bank Clock Offset Return Capture Write Launch Request]
 set bank 0
 while { [llength [set macro [get_cells -quiet "u_book.gen_bank\\\[$bank\\\].u_bank.u_macro"]]] } {
   set name [get_full_name $macro]
-  set clock [expr { [get_property [get_pins $name/clk] arrival_max_rise] }]
-  set return_slack [worst_slack [get_pins $name/rd_out*]]
-  set write_slack [worst_slack [get_pins $name/wd_in*]]
+  set clock [get_property [get_pins $name/clk] arrival_max_rise]
+  lassign [worst_path -from $macro] return_slack launch capture
+  lassign [worst_path -to [get_pins $name/wd_in*]] write_slack write_launch write_capture
   set request_slack [worst_slack [concat [get_pins $name/addr_in*] [get_pins $name/ce_in] [get_pins $name/we_in]]]
-  puts $out [format "%-5d %10.1f %10.1f %10.1f %10.1f %10.1f" $bank $clock [expr { $clock - $register_mean }] \
-    $return_slack $write_slack $request_slack]
+  puts $out [format "%-5d %8.1f %8.1f %8.1f %8.1f %8.1f %8.1f %8.1f" $bank $clock [expr { $clock - $register_mean }] \
+    $return_slack $capture $write_slack $write_launch $request_slack]
   incr bank
 }
 if { $bank == 0 } {

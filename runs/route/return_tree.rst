@@ -80,33 +80,39 @@ ports whose register clocks the ECO stage sets on the routed arrivals. The stage
 Bank stages
 -----------
 
-``make bank-stages BANK_STAGES_SOURCE=grt`` gives each bank's clock arrival against the register mean and its
-worst return, write and request slack at SS on global-route parasitics.
+``make bank-stages BANK_STAGES_SOURCE=grt`` gives, at SS on global-route parasitics, each bank's clock arrival
+against the register mean (Offset), its worst return, write and request slack, the capture clock of its worst
+return path as the setup check takes it (early, derated) and the late clock arrival of its worst write path's
+launch register, all in ps.
 
 ::
 
-  Bank  Offset (ps)     Return (ps)        Write (ps)        Request (ps)
-        c120a87   A    c120a87    A      c120a87    A      c120a87    A
-  0        2.3   4.4     25.0  164.8      58.0  204.4      268.5  322.9
-  1       18.9  21.4     21.1  197.9      21.4  164.9      315.5  345.6
-  2        6.0  18.9     14.2  122.6     101.8  134.5      313.4  314.9
-  3        7.9  20.5      3.3   58.2      -5.5  -15.8      243.2  262.0
-  4       -0.0  13.3      2.7  118.3      58.9  215.7      275.4  316.4
-  5       21.0  10.8     -1.1  248.0      25.9  203.3      287.5  370.4
-  6       14.4  22.6     33.1  115.0     110.3  136.1      392.5  245.8
-  7        8.2  21.8     28.4   56.4      -2.6  -17.2      244.1  262.3
-  8        6.1  27.7    107.5  253.0     123.6  310.0      234.8  265.4
-  9       23.9  30.5     29.2  297.0     326.2  336.0      316.1  378.4
-  10       2.3   7.2     67.2  284.9     218.5  192.0      315.0  258.5
-  11      -8.6  -3.6     48.1  233.0      63.6  148.3      188.8  175.9
-  12      19.1   3.5     37.0   35.4      82.1  222.5      113.3  209.3
-  13       1.2  20.0    130.4  116.9     217.7  329.2      150.9  283.5
-  14      15.2   6.6     85.1  106.1     137.8  229.7      136.0  170.4
-  15       4.3  10.7     45.4   30.9      28.3  110.3       93.9  158.6
-  16       2.3   8.9     68.3  168.3      72.3  228.4      100.7  211.8
-  17       7.6  25.2     46.7  209.0     230.6  363.4      137.7  263.9
-  18      -4.0  12.1     14.3   93.3      75.7  190.4      105.4  155.5
-  19      53.9  12.4     24.1   30.7      77.4  112.1      128.4  155.2
+  Bank  Offset         Return          Capture         Write           Launch          Request
+        c120a87  A     c120a87  A      c120a87  A      c120a87  A      c120a87  A      c120a87  A
+  0       2.3    4.4     25.0  164.8    486.8  496.5     58.0  204.4    566.4  567.6    268.5  322.9
+  1      18.9   21.4     21.1  197.9    485.3  496.5     21.4  164.9    566.4  567.2    315.5  345.6
+  2       6.0   18.9     14.2  122.6    486.5  495.4    101.8  134.5    566.4  567.2    313.4  314.9
+  3       7.9   20.5      3.3   58.2    491.1  497.2     -5.5  -15.8    567.3  581.4    243.2  262.0
+  4      -0.0   13.3      2.7  118.3    493.3  496.5     58.9  215.7    566.4  567.6    275.4  316.4
+  5      21.0   10.8     -1.1  248.0    484.2  495.4     25.9  203.3    566.4  567.2    287.5  370.4
+  6      14.4   22.6     33.1  115.0    489.9  493.2    110.3  136.1    566.4  567.2    392.5  245.8
+  7       8.2   21.8     28.4   56.4    484.1  495.4     -2.6  -17.2    567.3  581.4    244.1  262.3
+  8       6.1   27.7    121.7  260.6    491.1  500.7    123.6  310.0    566.4  593.0    234.8  265.4
+  9      23.9   30.5     29.2  297.0    490.1  497.7    326.2  336.0    570.8  576.2    316.1  378.4
+  10      2.3    7.2     67.2  284.9    489.9  497.7    218.5  192.0    564.1  579.2    315.0  258.5
+  11     -8.6   -3.6     48.1  246.7    487.7  502.3     63.6  148.3    567.3  569.6    188.8  175.9
+  12     19.1    3.5     37.0   35.4    490.0  492.2     82.1  222.5    570.0  586.6    113.3  209.3
+  13      1.2   20.0    130.4  116.9    482.8  492.0    217.7  329.2    570.0  582.8    150.9  283.5
+  14     15.2    6.6     85.1  106.1    486.1  495.7    137.8  229.7    566.4  589.2    136.0  170.4
+  15      4.3   10.7     45.4   30.9    489.3  495.7     28.3  110.3    566.4  561.5     93.9  158.6
+  16      2.3    8.9     68.3  168.3    490.8  497.7     72.3  228.4    570.0  586.6    100.7  211.8
+  17      7.6   25.2     46.7  209.0    482.3  497.7    230.6  363.4    570.9  584.3    137.7  263.9
+  18     -4.0   12.1     14.3   93.3    485.5  495.7     75.7  190.4    566.4  589.2    105.4  155.5
+  19     53.9   12.4     24.1   30.7    485.5  495.7     77.4  112.1    566.4  561.5    128.4  155.2
+
+On every bank the macro's late clock stands 75 to 100 ps after the early capture clock of its return path, of
+which the OCV estimate below accounts for about a third. The write paths of banks 3 and 7 launch from channel A's
+copy, whose clock is 14 ps later than the write register's.
 
 The return stage is met in every bank on the global route, +30.7 ps at the least against -1.1 ps. The build of
 c120a87 went on to lose about 70 ps between its global route and sign-off, so this margin is not yet a routed
