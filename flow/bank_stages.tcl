@@ -52,13 +52,36 @@ proc worst_path { args } {
   return [list $slack $launch $capture]
 }
 
+# Longest distance from a macro's read pin to a gate that it drives, in um
+proc longest_read_net { cell } {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set macro [sta::sta_to_db_inst $cell]
+  set longest 0.0
+  foreach iterm [$macro getITerms] {
+    if { ![string match rd_out* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL" } {
+      continue
+    }
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    foreach load [[$iterm getNet] getITerms] {
+      if { [$load getInst] eq $macro } {
+        continue
+      }
+      lassign [$load getAvgXY] found x y
+      set distance [expr { double(abs($x - $pin_x) + abs($y - $pin_y)) / $dbu }]
+      set longest [expr { max($longest, $distance) }]
+    }
+  }
+  return $longest
+}
+
 # Report each bank's clock and its three stages
 set out [open $::env(REPORTS_DIR)/bank_stages.rpt w]
 puts $out [format "Bank stages at the slow corner (%s), register mean clock arrival %.1f ps" \
   $::env(BANK_STAGES_SOURCE) $register_mean]
 puts $out "Clock: the macro's late clock arrival. Capture: the worst return path's capture clock as its check takes it."
 puts $out "Launch: the late clock arrival of the worst write path's launch register. Slacks and clocks in ps."
-puts $out [format "%-5s %8s %8s %8s %8s %8s %8s %8s" Bank Clock Offset Return Capture Write Launch Request]
+puts $out "Read net: the longest distance from a read pin to a gate that it drives, Manhattan, in um."
+puts $out [format "%-5s %8s %8s %8s %8s %8s %8s %8s %8s" Bank Clock Offset Return Capture Write Launch Request "Read net"]
 set bank 0
 while { [llength [set macro [get_cells -quiet "u_book.gen_bank\\\[$bank\\\].u_bank.u_macro"]]] } {
   set name [get_full_name $macro]
@@ -66,8 +89,8 @@ while { [llength [set macro [get_cells -quiet "u_book.gen_bank\\\[$bank\\\].u_ba
   lassign [worst_path -from $macro] return_slack launch capture
   lassign [worst_path -to [get_pins $name/wd_in*]] write_slack write_launch write_capture
   set request_slack [worst_slack [concat [get_pins $name/addr_in*] [get_pins $name/ce_in] [get_pins $name/we_in]]]
-  puts $out [format "%-5d %8.1f %8.1f %8.1f %8.1f %8.1f %8.1f %8.1f" $bank $clock [expr { $clock - $register_mean }] \
-    $return_slack $capture $write_slack $write_launch $request_slack]
+  puts $out [format "%-5d %8.1f %8.1f %8.1f %8.1f %8.1f %8.1f %8.1f %8.1f" $bank $clock [expr { $clock - $register_mean }] \
+    $return_slack $capture $write_slack $write_launch $request_slack [longest_read_net $macro]]
   incr bank
 }
 if { $bank == 0 } {
