@@ -14,9 +14,31 @@ set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 set cells_before [llength [$block getInsts]]
+set masters [dict create]
+foreach inst [$block getInsts] {
+  if { [$inst getPlacementStatus] eq "PLACED" } {
+    dict set masters $inst [$inst getMaster]
+  }
+}
 global_route -start_incremental
 repair_design -max_wire_length $::env(GRT_MAX_WIRE_LENGTH) -slew_margin 10 -cap_margin 10 -verbose
+
+# Legalize only the new buffers and the resized cells
+# With every cell free, the legalizer moved cells up to 36.5 um, and the
+# incremental route of a clock net they touched then stopped in its maze
+# stage (GRT-0183, heap underflow, on clknet_leaf_19_clock_root_core_clk).
+set locked {}
+dict for {inst master} $masters {
+  if { [$inst getMaster] eq $master } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
 set route_args [list -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt]
 if { [info exists ::env(ENABLE_RESISTANCE_AWARE)] && $::env(ENABLE_RESISTANCE_AWARE) } {
   lappend route_args -resistance_aware
