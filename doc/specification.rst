@@ -522,20 +522,23 @@ arrives at about 928 ps.
      - 240
    * - Wire and repeaters from the farthest bank, about 240 um
      - 250
-   * - Bank select and reduction within a half, two levels
+   * - Bank select at the macro's read pins, one level
+     - 30
+   * - Reduction of a channel's eight banks, two levels
      - 100
-   * - Halves meeting in the channel, one level
-     - 50
-   * - Final reduction in the spine, one level
+   * - Final reduction at the match register, one level
      - 50
    * - Capture flop setup
      - 40
    * - Total
-     - 730
+     - 710
    * - Margin
-     - 55
+     - 75
 
-The reduction gates lie along the bus and also serve as its repeaters, so the wire figure is an upper bound. The
+The plan first reduced two halves of ten banks, then joined them in a channel and again in the spine, for 730 ps.
+The tree as built follows the channels instead (section Channels). The select gate at the macro drives the wire
+out of the bank, and the reduction gates lie along the bus and also serve as its repeaters, so the wire figure is
+an upper bound. The
 bank-by-bank chain, 240 + 250 + 8 x 50 + 40 = 930 ps, misses the full 853 ps period by about 75 ps.
 
 In the placed design at 20 banks, with ideal clocks, the worst return path starts at bank 2 in column 1. It passes a
