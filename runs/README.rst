@@ -41,6 +41,9 @@ tree use ideal clocks, so hold is not yet repaired or judged there. Area is the 
                            copies
   route/return_tree        global route, return tree,   -32.8     -1,254   +5.5 SS, -23.6 FF,   0 (GR)    n/a    n/a
   (trial A)                write copies, 2332978                          2,285 buffers
+  signoff/closing_run4     clean clone of 4ad4f10,      -24.9     -153     -2.2 FF (sign-off),  0         n/a    n/a
+                           global route on from                           3,128 buffers
+                           a6a70b0, --only timing
   =======================  ==========================  ========  =======  ===================  ========  =====  ==========
 
 Records:
@@ -81,3 +84,5 @@ Records:
 - ``route/return_tree.rst``: the return tree built along the floorplan, the write-data copies, the select gates at
   the read pins and the signals kept off M7, judged on two trial builds at the clock tree and the global route
   (``make bank-stages``).
+- ``signoff/closing_run4.rst``: the third closing build of 25 December, with the rebuilt return tree, stage by
+  stage, and the timing and electrical checks of the sign-off command on its final database.

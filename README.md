@@ -9,12 +9,13 @@ in ASAP7 at a core clock of 1.171875 GHz, with 22 SRAM macros (20 order-table ba
 
 <img src="runs/signoff/lumut_fh_routed.png" alt="Routed slice, 20 banks" width="360">
 
-The picture is the routed block of the second closing build of 25 December (`runs/signoff/closing_run3.rst`),
+The picture is the routed block of the third closing build of 25 December (`runs/signoff/closing_run4.rst`),
 drawn by `make routed-picture` from its final database. The standard cells are coloured by unit in 3 um tiles, and
 the lines are the routed wires of bits 0 and 128 of the return bus (bank outputs through the return tree to the
-match register) and of the write bus (write register to the bank inputs). The front end sits against the west pins
-beside the subscription macros, the parser's stages and message queue fill the channel between the first two bank
-columns, the spine holds the lookup and update logic, and the event queue lines the east edge.
+match register) and of the write bus (write register and channel copies to the bank inputs). The front end and the
+message queue sit against the west pins beside the subscription macros, each channel holds the select gates,
+reductions and write copies of its banks, the spine holds the lookup and update logic, and the event queue lines
+the east edge.
 
 **The design is not signed off.** Release 1.0 is still commit f60d81f (`runs/signoff/release_run.rst`, SIGNOFF FAIL,
 20 checks passed). The latest full build, the second closing build of 25 December, ran the flow of commit c120a87
@@ -27,11 +28,21 @@ budget and hold were met, and failed only on the pending rows that still listed 
 
 Since that build the return tree is built along the floorplan, each shared channel has its own copy of the write
 register, signals are kept off M7, long nets are buffered at the global route, the ingress register no longer has a
-clock gate, and spare cells are placed (`runs/route/return_tree.rst`, review cases R15 to R19). A trial build of
-these changes met the return stage in every bank on its global route, but none of them has yet been routed in
-detail or judged by the sign-off command, so the figures below are still those of c120a87. `signoff/pending` is
-empty for the next closing build, and `make signoff` now ends with the sign-off command's verdict and counts its
-run as passed only on SIGNOFF PASS.
+clock gate, and spare cells are placed (`runs/route/return_tree.rst`, review cases R15 to R19). The third closing
+build of 25 December (`runs/signoff/closing_run4.rst`) routed them: a clean clone of 4ad4f10, restarted once at the
+global route on a6a70b0 after a router stop. `signoff run --only slack,clocks,electrical` on its final database
+gives:
+
+- setup -24.9 ps at SS in func mode (24 endpoints, on the channel reductions of the return stage's select path);
+- hold -2.2 ps at FF in both modes (2 endpoints, a write copy to its macro);
+- 1 pin over the slew limit at SS (335 ps against 320), and 1 clock pin over the clock slew limit at TT (60.8 ps
+  against 60);
+- no signal wire on M7, no path from an input port to a clock-gate enable, and 3,128 hold buffers against the
+  target of fewer than 3,000.
+
+Its whole `make signoff` had not finished when these records were written, so the table below still gives the
+second closing build's figures. `signoff/pending` lists the four misses above with their attempts. `make signoff`
+now ends with the sign-off command's verdict and counts its run as passed only on SIGNOFF PASS.
 
 ## Targets and results
 
