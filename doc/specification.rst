@@ -545,9 +545,10 @@ In the placed design at 20 banks, with ideal clocks, the worst return path start
 buffer, two AO22 and AO221 levels of its half and two OR4 levels of the final select, and meets the slow corner with
 about 20 ps to spare before any clock skew.
 
-Routed at 20 banks, the release 1.0 build (run record ``runs/signoff/release_run.rst``, ``make return-path`` on its
-final database, SS with its derates) misses this budget on the worst return path, from bank 1 to
-``u_book.match_word[42]``:
+Routed at 20 banks, the third closing build of 25 December (run record ``runs/signoff/closing_run4.rst``, ``make
+return-path`` on its final database, SS with its derates) misses this budget on the worst path from a macro, from
+bank 19 to ``u_book.match_word[17]``. The release 1.0 build missed it by 220.6 ps, with its bank's read pin driving
+60 fF of wire into one AO221x1.
 
 .. list-table::
    :header-rows: 1
@@ -560,38 +561,42 @@ final database, SS with its derates) misses this budget on the worst return path
      - 828.3
    * - Clock at the macro against the capturing register
      - 0
-     - +85.4 (603.0 against 517.6), less 27.8 of common-path pessimism removed
+     - +70.8 (518.4 against 447.6), less 15.9 of common-path pessimism removed
    * - Macro clock to output
      - 240
      - 239.8
-   * - Wire and repeaters from the bank
+   * - Bank select at the read pins
+     - 30
+     - 43.2 in an AND2x2 beside the pin, which drives 22.5 fF of wire into the channel
+   * - Wire and repeaters
      - 250
-     - 62.0 in a BUFx3 and a BUFx12f; the BUFx12f drives 60.3 fF of wire
-   * - Bank select and reduction within a half
+     - 131.1 in two BUFx2, whose wire shows in the slews of the gates after them
+   * - Reduction of the channel's banks
      - 100
-     - 400.8 in one AO221x1, whose input slew at the end of that wire is 745.7 ps
-   * - Halves meeting in the channel
+     - 223.2 (an OR4x1 of 101.8 and an OR5x1 of 121.4)
+   * - Final reduction at the match register
      - 50
-     - 104.2 (OR4x1)
-   * - Final reduction in the spine
-     - 50
-     - 165.8 (a BUFx2 and an OR4x1)
+     - 125.9 in an OR3x1 that drives 11.3 fF of wire to the register
    * - Capture flop setup
      - 40
-     - 18.7
+     - 27.6
    * - Slack
-     - +55 (with the 43 ps derate)
-     - -220.6
+     - +75 (with the 43 ps derate)
+     - -22.8
 
-The wire from the bank is one buffered net of about 60 fF, so its delay shows as the slew into the first reduction
-gate; the reduction gates are single-strength, and the bank's clock pin arrives after the register that captures
-its data.
+The macro's read pins now drive at most 4.1 um of wire to their select gates, against 250.6 um in the closing build
+of c120a87. The gates that ABC chose for the reductions are single-strength, and the final OR stands away from the
+match register, so the reduction takes more than twice its budget. The worst path of the stage at sign-off starts
+at the select register of bank 15 instead, and misses by 24.9 ps through the same reduction gates.
 
 Hold
 ~~~~
 
 At the fast corner the macro inputs need about 63 ps of hold, against about 28 ps of flop clock-to-output. About
-1,500 hold buffers are therefore expected, placed at the roots of the broadcast nets to the banks.
+1,500 hold buffers were expected, placed at the roots of the broadcast nets to the banks. With a copy of the write
+register in each shared channel, each copy's outputs need their own hold buffers, since the wire to the macros is
+short. The third closing build of 25 December placed 2,333 hold buffers after the tree and 795 in the ECO, 3,128
+in all.
 
 Verification
 ------------
