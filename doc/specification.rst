@@ -547,8 +547,8 @@ about 20 ps to spare before any clock skew.
 
 Routed at 20 banks, the third closing build of 25 December (run record ``runs/signoff/closing_run4.rst``, ``make
 return-path`` on its final database, SS with its derates) misses this budget on the worst path from a macro, from
-bank 19 to ``u_book.match_word[17]``. The release 1.0 build missed it by 220.6 ps, with its bank's read pin driving
-60 fF of wire into one AO221x1.
+bank 19 to ``u_book.match_word[17]``. The release 1.0 build missed it by 220.6 ps, with a BUFx12f driving 60.3 fF
+of wire from its bank into one AO221x1.
 
 .. list-table::
    :header-rows: 1
