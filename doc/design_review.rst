@@ -126,7 +126,8 @@ the specification, made before the return tree was rebuilt. They are recorded in
        of M7 beside a reserved track.
      - ``make signoff-coupling``, which fails unless every case keeps non-negative slack with the wires. Since
        the closing build of c120a87 (1,870 nets and 34,078 um of M7, -195.1 ps of setup at SS with the wires)
-       the global router keeps every signal on M2 to M6.
+       the global router keeps every signal on M2 to M6. The third closing build of 25 December has no signal on
+       M7, and the wires cost 18.4 ps of setup at SS through M6 and M8.
    * - R14
      - With ``BANKS`` set to 20 after the first synthesis, bank and set are a remainder and a quotient of the 58-bit
        key by 20. The book builder computed them in the cycle that loads the parsed-message register, where a

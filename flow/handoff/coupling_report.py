@@ -28,8 +28,10 @@ def main():
     timing = {name: read_pairs(f"{args.work}/{name}.txt")
               for name in ("base_setup", "wires_setup", "base_hold", "wires_hold", "wires_setup_clock",
                            "wires_hold_clock")}
-    if not lengths or not coupling:
-        sys.exit("No M7 net or no coupling to a reserved-track wire")
+    # A block with no signal on M7 still couples to the reserved-track
+    # wires from M6 and M8, so only an empty coupling table stops the check
+    if not coupling:
+        sys.exit("No net is coupled to a reserved-track wire")
     for name, values in timing.items():
         if "worst_slack" not in values:
             sys.exit(f"{name}: no worst slack")

@@ -164,5 +164,25 @@ Not run
 -------
 
 The full sign-off verdict and the project's own checks of this build were not finished when the record was
-written. ``make reserved-coupling-check`` ran on the final database in a folder of its own, and found no signal net
-with M7 wire beside a reserved track; its timing had not ended either.
+written.
+
+Review case R13
+---------------
+
+``make reserved-coupling-check COUPLING_DIR=build/coupling_early`` ran on the final database in a folder of its own.
+No signal net has M7 wire beside a reserved track, and the report script of that commit stopped on its empty list
+of M7 nets ("No M7 net or no coupling to a reserved-track wire"), although 6,719 nets couple to the reserved-track
+wires from M6 and M8. The script now stops only on an empty coupling table (seen to fail on a copy of the results
+with that table emptied), and its report on the same results (``signoff/r13_coupling.txt``) reads:
+
+::
+
+  R13 FAIL: negative slack with the reserved-track wires in wires_setup (-45.09 ps), wires_setup_clock (-37.86 ps),
+            wires_hold (-1.35 ps), wires_hold_clock (-2.47 ps)
+  Signal nets with M7 wire beside a reserved track: 0, 0.0 um of M7 in all
+  Nets coupled to a reserved-track wire: 6719, 2889.68 fF in all, largest 4.079 fF
+  setup at SS, x2                                   -26.73      -45.09  -18.37
+  hold at FF, x0, clock nets x2                      -1.61       -2.47   -0.86
+
+The reserved-track wires cost 18.4 ps of setup at SS with their coupling doubled, against 123.0 ps in the closing
+build of c120a87. The case still fails, because the block misses setup and hold without the wires too.

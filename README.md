@@ -197,8 +197,9 @@ Open:
 - Review case R13: with a wire on every reserved M7 track, the second closing build loses 123.0 ps of setup at SS
   (-72.05 to -195.06 ps) and its hold at FF falls to -1.98 ps with the clock nets' coupling doubled; resistance-aware
   routing put 34,078 um of signal M7 beside the reserved tracks (the closing build of 8f84df9 lost 3.65 ps there).
-  The check fails (`runs/signoff/r13_coupling.txt`). The global router now keeps every signal off M7, which cost
-  about 6 ps of setup on a global-route trial of that build's tree; no routed build of it has been checked.
+  The global router now keeps every signal off M7. In the third closing build no signal runs on M7, and the
+  reserved-track wires cost 18.4 ps of setup at SS (-26.73 to -45.09 ps) and take hold at FF from -1.61 to
+  -2.47 ps; the check still fails, since the block misses both without the wires (`runs/signoff/r13_coupling.txt`).
 - Survivors of the mutant draw. Survivor 30 (a lost reset of the ingress's header-truncation pulse) is proved
   equivalent under the reset rule by `make formal-survivor30`, and the sign-off command still lists it because its
   own proof does not decide it. The ingress change of f89f9fb moved the draw, which now also leaves survivor 109
