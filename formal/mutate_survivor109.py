@@ -6,7 +6,7 @@ import os
 import re
 import sys
 
-ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+from mutant_text import read_rtl, replace_once
 
 # Module name, classified beat and the value that replaces its '!discard'
 VARIANTS = (
@@ -16,20 +16,12 @@ VARIANTS = (
 )
 
 
-def replace_once(text, pattern, replacement, what):
-    result, count = re.subn(pattern, replacement, text, flags=re.MULTILINE)
-    if count != 1:
-        sys.exit(f"FAIL {what}: found {count} times, expected once")
-    return result
-
-
 def main():
     parser = argparse.ArgumentParser(description="Write the ingress with survivor 109 and two non-equivalent variants.")
     parser.add_argument("--out", required=True, help="folder for lumut_ingress_mutants.sv")
     arguments = parser.parse_args()
 
-    with open(os.path.join(ROOT, "rtl", "lumut_ingress.sv")) as handle:
-        ingress = handle.read()
+    ingress = read_rtl("lumut_ingress.sv")
 
     # Write one renamed copy of the ingress for each variant
     modules = []

@@ -6,14 +6,7 @@ import os
 import re
 import sys
 
-ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-
-
-def replace_once(text, pattern, replacement, what):
-    result, count = re.subn(pattern, replacement, text, flags=re.MULTILINE)
-    if count != 1:
-        sys.exit(f"FAIL {what}: found {count} times, expected once")
-    return result
+from mutant_text import read_rtl, replace_once
 
 
 def main():
@@ -21,10 +14,8 @@ def main():
     parser.add_argument("--out", required=True, help="folder for lumut_ingress_mutant.sv and lumut_parser_mutant.sv")
     arguments = parser.parse_args()
 
-    with open(os.path.join(ROOT, "rtl", "lumut_ingress.sv")) as handle:
-        ingress = handle.read()
-    with open(os.path.join(ROOT, "rtl", "lumut_parser.sv")) as handle:
-        parser_text = handle.read()
+    ingress = read_rtl("lumut_ingress.sv")
+    parser_text = read_rtl("lumut_parser.sv")
 
     # Take header_truncated out of its reset block, keeping its functional input
     found = re.search(r"^\s*header_truncated <= (?!1'b0;)(.+);\n", ingress, flags=re.MULTILINE)

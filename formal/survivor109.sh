@@ -9,30 +9,18 @@ mkdir -p "$out"
 # Write the survivor and its two failing variants from the current RTL
 python3 formal/mutate_survivor109.py --out "$out/mutant" || exit 1
 
-# Run one task of the proof and print its status
-run_task() {
-  local task=$1
-  local start
-  start=$(date +%s)
-  echo "formal: task $task started"
-  (cd formal && timeout 600 sby -f -d "../$out/$task" survivor109.sby "$task" > "../$out/$task.log" 2>&1)
-  local status
-  status=$(cat "$out/$task/status" 2>/dev/null || echo "NO STATUS")
-  echo "formal: task $task: $status after $(( $(date +%s) - start )) s, log in $out/$task.log"
-  grep -h "summary:" "$out/$task.log" | sed 's/^.*summary: /formal:   /'
-  result=$status
-}
+source formal/sby_task.sh
 
 # The survivor must be proved from a zero start and after a reset, its covers reached, and both variants must fail
-run_task equivalent
+run_task survivor109.sby equivalent
 equivalent=$result
-run_task reset_start
+run_task survivor109.sby reset_start
 reset_start=$result
-run_task cover
+run_task survivor109.sby cover
 cover=$result
-run_task body_stuck0
+run_task survivor109.sby body_stuck0
 body_stuck0=$result
-run_task header_stuck1
+run_task survivor109.sby header_stuck1
 header_stuck1=$result
 
 if [[ $equivalent == PASS* && $reset_start == PASS* && $cover == PASS* && $body_stuck0 == FAIL* && \

@@ -9,26 +9,14 @@ mkdir -p "$out"
 # Write the mutated parser and ingress from the current RTL
 python3 formal/mutate_survivor30.py --out "$out/mutant" || exit 1
 
-# Run one task of the proof and print its status
-run_task() {
-  local task=$1
-  local start
-  start=$(date +%s)
-  echo "formal: task $task started"
-  (cd formal && sby -f -d "../$out/$task" survivor30.sby "$task" > "../$out/$task.log" 2>&1)
-  local status
-  status=$(cat "$out/$task/status" 2>/dev/null || echo "NO STATUS")
-  echo "formal: task $task: $status after $(( $(date +%s) - start )) s, log in $out/$task.log"
-  grep -h "summary:" "$out/$task.log" | sed 's/^.*summary: /formal:   /'
-  result=$status
-}
+source formal/sby_task.sh
 
 # The miter must hold under the reset rule, its covers must be reached, and it must fail once the rule is dropped
-run_task rule
+run_task survivor30.sby rule
 rule=$result
-run_task cover
+run_task survivor30.sby cover
 cover=$result
-run_task short_reset
+run_task survivor30.sby short_reset
 short_reset=$result
 
 if [[ $rule == PASS* && $cover == PASS* && $short_reset == FAIL* ]]; then
