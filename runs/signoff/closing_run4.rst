@@ -164,7 +164,10 @@ Not run
 -------
 
 The full sign-off verdict and the project's own checks of this build were not finished when the record was
-written.
+written. Of the checks that ``make signoff`` had run by then, the hand-off views (``signoff-handoff``) failed one
+comparison: the slow timing model gives ``evt_data[191]`` an output slack of -13.27 ps where the netlist gives
+-20.91 ps, 7.64 ps apart against a tolerance of 5 ps. The four SDC comparisons of the views passed (913 and 914
+slacks, none beyond 0.5 ps).
 
 Review case R13
 ---------------
@@ -173,7 +176,7 @@ Review case R13
 No signal net has M7 wire beside a reserved track, and the report script of that commit stopped on its empty list
 of M7 nets ("No M7 net or no coupling to a reserved-track wire"), although 6,719 nets couple to the reserved-track
 wires from M6 and M8. The script now stops only on an empty coupling table (seen to fail on a copy of the results
-with that table emptied), and its report on the same results (``signoff/r13_coupling.txt``) reads:
+with that table emptied), and its report on the same results (``runs/signoff/r13_coupling.txt``) reads:
 
 ::
 
