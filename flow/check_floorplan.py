@@ -21,6 +21,9 @@ ASPECT_LIMIT = 1.3
 MACRO_ORIENTS = ("R0", "MY")
 MIN_KEEPOUT_UM = 0.27
 SIGNAL_LAYERS = ("M2", "M7")
+# The global-route stage keeps signals off M7 (review case R13), and the
+# routed database then stores M2 to M6
+ROUTED_SIGNAL_LAYERS = ("M2", "M6")
 RESERVED_LAYER = "M7"
 RESERVED_OFFSET_NM = 16
 RESERVED_PITCH_NM = 64
@@ -113,7 +116,8 @@ def check_settings(settings, block, tech):
     names = [layer.getName() for layer in tech.getLayers() if layer.getType() == "ROUTING"]
     if lowest > 0 and highest > 0:
         found = f"{names[lowest - 1]} to {names[highest - 1]}"
-        report(found == f"{SIGNAL_LAYERS[0]} to {SIGNAL_LAYERS[1]}", "routing layers", f"{found} in the database")
+        allowed = {f"{low} to {high}" for low, high in (SIGNAL_LAYERS, ROUTED_SIGNAL_LAYERS)}
+        report(found in allowed, "routing layers", f"{found} in the database")
     else:
         report(False, "routing layers", "none stored in the database")
 

@@ -64,6 +64,8 @@ foreach extent $extents {
   }
 }
 puts "Reserved tracks: [llength $extents] signal shapes on M7, $violations on reserved tracks"
-if { $routed == 0 || [llength $extents] == 0 || $violations > 0 } {
+# A routed block with no signal on M7 passes, since the global route keeps
+# signals on M2 to M6; a database with no routed net does not
+if { $routed == 0 || $violations > 0 } {
   utl::error FLW 51 "Reserved M7 tracks are not clear: $violations of [llength $extents] shapes, $routed routed nets."
 }
