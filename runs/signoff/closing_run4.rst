@@ -70,8 +70,34 @@ own beside the ``make signoff`` (a run with ``--only`` is no sign-off):
         fail slew/func/TT: 60.839 ps (at most 60), u_regs.u_request_sync.meta$_DFF_P_/CLK; 1 of 9915 pins over
         fail slew/shift/TT: the same pin and figure
 
-The whole ``make signoff`` of this build was still running when this record was written. Its verdict, the figures
-of the other checks and ``runs/signoff.csv`` from it are not in this record.
+The sign-off run within the ``make signoff`` (``--record -j 8``, 1,466 s) then gave **SIGNOFF FAIL**, 23 checks
+passed; failed: rtl, slack, clocks, electrical, with the same items as above under slack, clocks and electrical. It
+wrote ``runs/signoff.csv`` (setup -0.024861 ns, hold -0.002155 ns, power 157.752 mW, 42,619 cells after synthesis,
+8,565.41 um2 of cells, 1.27948e6 um of wire). The pending list of 4ad4f10 was empty, so every miss counts as a
+failure. Bench (16 of 16), gate-level simulation (24 of 24), equivalence with the synthesized netlist, structure,
+crossings, coverage, mutants, routing, DRC, LVS, IR drop and power passed.
+
+The new failure is ``rtl``:
+
+::
+
+  FAIL  rtl          4 of 6 items passed
+        fail registers: 1381 of 9860 registers' next states differ from the RTL: u_parser.g_stage[1].value[0], ...
+        fail macros: 160 of 5446 macro inputs differ from the RTL: u_book.gen_bank[9].u_bank.u_macro/addr_in[0], ...
+        note: 263 registers of the RTL have no partner: u_regs.increment_q[4], u_book.parsed[129], ...
+        note: 85 registers of the final netlist have no partner: _64465_, _64466_, _64467_, _64468_, _64469_ and 80 more
+
+The synthesized netlist holds five flops that synthesis left unnamed (``_64465_`` to ``_64469_``, DFFHQNx1), where
+the closing build of c120a87 had three, and ``u_regs.increment_q[4]`` is not in it by name. The final netlist equals
+the synthesized one and passes every gate-level run, so the check's register matching broke with the RTL of
+f89f9fb or 2332978. Which register synthesis renamed or merged first was not found in this session.
+
+Of the project's own checks, ``signoff-handoff`` failed (below), ``test-xcheck``, ``signoff-scan`` (16 chains
+flushed), ``signoff-final`` (SLVT 11.9% of 57,019 cells) and ``signoff-gate-enables`` (0 paths) passed, and
+``signoff-floorplan`` and ``signoff-reserved`` failed only because the routed block has no signal on M7: the first
+wanted M2 to M7 stored in the database, the second stopped on zero M7 shapes (FLW-0051). Commit 201f5ab makes both
+accept a routed block with no signal on M7, and both pass on this database with it. ``signoff-coupling`` ran with
+the report script of 4ad4f10 (see below).
 
 Against the closing build of c120a87
 ------------------------------------
@@ -160,12 +186,10 @@ SRAM clock branch of its channel, as the review proposed, was not tried. The hol
 target of fewer than 3,000, comes from the same copies (2,333 after the tree, against 1,958 in the closing build
 of c120a87).
 
-Not run
--------
+Hand-off views
+--------------
 
-The full sign-off verdict and the project's own checks of this build were not finished when the record was
-written. Of the checks that ``make signoff`` had run by then, the hand-off views (``signoff-handoff``) failed one
-comparison: the slow timing model gives ``evt_data[191]`` an output slack of -13.27 ps where the netlist gives
+The hand-off views (``signoff-handoff``) failed one comparison: the slow timing model gives ``evt_data[191]`` an output slack of -13.27 ps where the netlist gives
 -20.91 ps, 7.64 ps apart against a tolerance of 5 ps. The four SDC comparisons of the views passed (913 and 914
 slacks, none beyond 0.5 ps).
 
@@ -189,3 +213,9 @@ with that table emptied), and its report on the same results (``runs/signoff/r13
 
 The reserved-track wires cost 18.4 ps of setup at SS with their coupling doubled, against 123.0 ps in the closing
 build of c120a87. The case still fails, because the block misses setup and hold without the wires too.
+
+Not run
+-------
+
+``signoff-evidence`` and ``signoff-margins`` of this ``make signoff`` had not ended when this record was written,
+and the ``make signoff`` verdict line is therefore not quoted here. No release was declared.

@@ -18,60 +18,60 @@ reductions and write copies of its banks, the spine holds the lookup and update 
 the east edge.
 
 **The design is not signed off.** Release 1.0 is still commit f60d81f (`runs/signoff/release_run.rst`, SIGNOFF FAIL,
-20 checks passed). The latest full build, the second closing build of 25 December, ran the flow of commit c120a87
-from the floorplan on (synthesis kept by its stamp) and `make signoff NUM_CORES=12 SIGNOFF_ARGS="--record -j 8"`:
-SIGNOFF FAIL, 23 checks passed; failed: ir, slack, clocks, electrical. IR drop, port skew, capacitance, the output
-budget and hold were met, and failed only on the pending rows that still listed them. Its misses:
+20 checks passed). The latest full build is the third closing build of 25 December (`runs/signoff/closing_run4.rst`):
+a clean clone of 4ad4f10 with `make signoff NUM_CORES=12 SIGNOFF_ARGS="--record -j 8"`, started again once at the
+global route on a6a70b0 after a router stop, so it is a closing build and not a release. It is the first build with
+the return tree along the floorplan, a copy of the write register in each shared channel, signals kept off M7, long
+nets buffered at the global route, an ingress register without a clock gate and spare cells
+(`runs/route/return_tree.rst`, review cases R15 to R19). Its sign-off run gave SIGNOFF FAIL, 23 checks passed;
+failed: rtl, slack, clocks, electrical. Its misses:
 
-- setup -70.7 ps at SS in func mode (61 endpoints, on the return stage's bank-select mux); met at TT and FF;
-- 91 pins over the slew limit at SS (53 at TT, 48 at FF).
-
-Since that build the return tree is built along the floorplan, each shared channel has its own copy of the write
-register, signals are kept off M7, long nets are buffered at the global route, the ingress register no longer has a
-clock gate, and spare cells are placed (`runs/route/return_tree.rst`, review cases R15 to R19). The third closing
-build of 25 December (`runs/signoff/closing_run4.rst`) routed them: a clean clone of 4ad4f10, restarted once at the
-global route on a6a70b0 after a router stop. `signoff run --only slack,clocks,electrical` on its final database
-gives:
-
-- setup -24.9 ps at SS in func mode (24 endpoints, on the channel reductions of the return stage's select path);
+- setup -24.9 ps at SS in func mode (24 endpoints, on the channel reductions of the return stage's select path;
+  the second closing build, of c120a87: -70.7 ps, 61 endpoints); met at TT and FF;
 - hold -2.2 ps at FF in both modes (2 endpoints, a write copy to its macro);
-- 1 pin over the slew limit at SS (335 ps against 320), and 1 clock pin over the clock slew limit at TT (60.8 ps
-  against 60);
-- no signal wire on M7, no path from an input port to a clock-gate enable, and 3,128 hold buffers against the
-  target of fewer than 3,000.
+- 1 pin over the slew limit at SS (335 ps against 320; c120a87: 91 pins), and 1 clock pin over the clock slew limit
+  at TT (60.8 ps against 60);
+- the final netlist against the RTL (`rtl`): the command's register matching fails after the RTL changes, while
+  equivalence with the synthesized netlist and all 24 gate-level runs pass; the cause was not found;
+- 3,128 hold buffers against the target of fewer than 3,000, and review case R13, which fails with the block's own
+  misses.
 
-Its whole `make signoff` had not finished when these records were written, so the table below still gives the
-second closing build's figures. `signoff/pending` lists the four misses above with their attempts. `make signoff`
-now ends with the sign-off command's verdict and counts its run as passed only on SIGNOFF PASS.
+`signoff/pending` lists the sign-off misses with their attempts. `make signoff` now ends with the sign-off command's
+verdict and counts its run as passed only on SIGNOFF PASS.
 
 ## Targets and results
 
-Every figure is from the second closing build of 25 December (`runs/signoff/closing_run3.rst`: the flow of commit
-c120a87 from the floorplan on), recorded in `runs/signoff.csv`, unless a row says otherwise.
+Every figure is from the third closing build of 25 December (`runs/signoff/closing_run4.rst`: a clone of 4ad4f10,
+from the global route on a6a70b0), recorded in `runs/signoff.csv`, unless a row says otherwise. Its sign-off run gave
+SIGNOFF FAIL, 23 checks passed; failed: rtl, slack, clocks, electrical.
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
-| Core clock, every mode and corner | 853.333 ps, no negative slack | setup -70.7 ps SS, +69.8 ps TT, +149.7 ps FF (func); hold +20.9 ps SS, +14.6 ps TT, +2.4 ps FF (func and shift) | signoff `slack` |
-| Port budgets | as in the specification | met; `evt_data` output +46.7 ps at SS at the least | signoff `slack` |
-| Lookup latency to the farthest bank | at most 7 cycles | 5 cycles at bank 0 (the farthest from the die centre) in RTL and on the final netlist; 6 for the insert of a replace | signoff `bench` and `gatesim` (`runs/signoff/exit_evidence.txt`) |
-| Sustained 100 Gb/s feed of minimum-length A, E, D | no backpressure, events match the model | 102.03 Gb/s, 0 backpressure cycles, 5,901 of 5,901 events on the final netlist from four start states | signoff `gatesim` |
+| Core clock, every mode and corner | 853.333 ps, no negative slack | setup -24.9 ps SS (24 endpoints), +129.5 ps TT, +214.5 ps FF (func); hold +13.9 ps SS, +7.7 ps TT, -2.2 ps FF (2 endpoints, func and shift) | signoff `slack` |
+| Port budgets | as in the specification | met; `evt_data` output +4.1 ps at SS at the least | signoff `slack` |
+| Lookup latency to the farthest bank | at most 7 cycles | 6 cycles at the most in the bench (the insert of a replace); 5 at bank 0 in the exit evidence of the second closing build (`runs/signoff/exit_evidence.txt`) | signoff `bench` |
+| Sustained 100 Gb/s feed of minimum-length A, E, D | no backpressure, events match the model | 102.03 Gb/s, 0 backpressure cycles; the workload run passes on the synthesized and final netlists from four start states | signoff `bench`, `gatesim` |
 | Every bench run on RTL and netlists | BENCH PASS | 16 of 16 on RTL, 24 of 24 on the synthesized and final netlists | signoff `bench`, `gatesim` |
-| Mutants | 85% of 30, 70% of 20 in control logic | 96.7%, 100% (survivor 30 listed) | signoff `mutants` |
-| RTL coverage | 90% of lines and branches | 97.87% of lines, 96.85% of branches, no exclusion | signoff `coverage` |
-| Equivalence, RTL match, structure, crossings | pass | pass | signoff |
-| Scan chains | 15 core and 1 fabric chain, every flop | 16 chains (617 flops in each core chain), flushed clean on the final netlist | `make signoff-scan` |
-| Cells | at most 1.5 x 100,000 | 37,010 after synthesis (34,433 without buffers and ties), 50,873 routed | signoff `size`, `make signoff-final` |
+| Mutants | 85% of 30, 70% of 20 in control logic | 96.7% (one more proved equivalent by the command), 95% (survivors 30 and 109 listed, both proved equivalent by `make formal-survivors`) | signoff `mutants` |
+| RTL coverage | 90% of lines and branches | 97.89% of lines, 96.89% of branches, no exclusion | signoff `coverage` |
+| Equivalence, structure, crossings | pass | pass | signoff `equiv`, `structure`, `crossings` |
+| Final netlist against the RTL | pass | fail: 1,381 registers and 160 macro inputs reported differing, with 263 RTL and 85 netlist registers unmatched (cause not found; gate-level runs pass) | signoff `rtl` |
+| Scan chains | 15 core and 1 fabric chain, every flop | 16 chains (651 or 652 flops in each core chain), flushed clean on the final netlist | `make signoff-scan` |
+| Cells | at most 1.5 x 100,000 | 42,619 after synthesis (39,419 without buffers and ties), 57,019 routed | signoff `size`, `make signoff-final` |
 | Outline | die at most 143,505 um2 | 393.120 x 365.040 um, 143,505 um2 | signoff `goals` |
-| SLVT share | at most 32% of cells | 7.3% | `make signoff-final` |
-| Clock tree, core_clk | mean insertion at most 350 ps, spread at most 50 ps (SS) | 521.1 ps, 110.2 ps after repair (flow estimate) | clock-tree stage log |
-| Port-register skew | 5% of the period, 42.7 ps | 35.9 ps at SS, 36.5 ps at TT, 38.3 ps at FF | signoff `clocks` |
-| Clock-pin slew | 60 ps | 52.5 ps at TT | signoff `clocks` |
-| Hold buffers | fewer than 3,000 | 2,636 (1,958 after the tree, 678 in the ECO) | `make signoff-final`, stage logs |
-| Static IR drop | at most 3% per rail | 2.77% VDD, 2.32% VSS | signoff `ir` |
-| Power on the workload | reported | 156.5 mW at SS | signoff `power` |
-| Reserved M7 tracks | every third track empty | no routed shape and no abstract shape on any of the 2,048 | `make signoff-reserved`, hand-off LEF check |
-| Routed wire length | reported | 1,550,602 um; M6 397,489 um, M7 33,934 um | ECO stage log, signoff `routing` |
-| DRC, LVS, routing rules | clean, no class beyond a stock block's | no judged DRC marker from 258 rules (the markers of the 14 rules that stock blocks break too are not judged), no routing rule violation, no open or short, no shape missing from the GDS | signoff `drc`, `lvs`, `routing` |
+| SLVT share | at most 32% of cells | 11.9% | `make signoff-final` |
+| Clock tree, core_clk | mean insertion at most 350 ps, spread at most 50 ps (SS) | 520.8 ps, 99.6 ps after repair (flow estimate) | clock-tree stage log |
+| Port-register skew | 5% of the period, 42.7 ps | 19.8 ps at SS, 14.2 ps at TT, 10.7 ps at FF | signoff `clocks` |
+| Clock-pin slew | 60 ps | 60.8 ps at TT on one pin (`u_regs.u_request_sync.meta`) | signoff `clocks` |
+| Slew and capacitance | 320 ps, Liberty | 1 pin at 335 ps at SS; capacitance met (16.5 fF at the most) | signoff `electrical` |
+| Hold buffers | fewer than 3,000 | 3,128 (2,333 after the tree, 795 in the ECO): missed | stage logs |
+| Static IR drop | at most 3% per rail | 2.55% VDD, 2.22% VSS | signoff `ir` |
+| Power on the workload | reported | 157.8 mW at SS | signoff `power` |
+| Reserved M7 tracks | every third track empty | no signal wire on M7 at all | `make reserved-tracks` (commit 201f5ab) |
+| Paths from input ports to clock-gate enables | none | none (881 enable pins) | `make signoff-gate-enables` |
+| Review case R13 | no negative slack with the top level's wires | fails: setup -26.7 to -45.1 ps at SS, hold -1.6 to -2.5 ps at FF | `make reserved-coupling-check` (`runs/signoff/r13_coupling.txt`) |
+| Routed wire length | reported | 1,279,481 um; M5 333,967 um, M6 147,450 um, M7 0 um | ECO stage log, signoff `routing` |
+| DRC, LVS, routing rules | clean, no class beyond a stock block's | no judged DRC marker from 258 rules, no routing rule violation, no open or short, no shape missing from the GDS | signoff `drc`, `lvs`, `routing` |
 
 ## Tools
 
@@ -158,48 +158,39 @@ pins (`flow/select_gates.tcl`) and adds the spare cells (`flow/spare_cells.tcl`)
 ## Status
 
 Release 1.0 is commit f60d81f, with the verdict SIGNOFF FAIL from `make signoff` on a clean checkout of that commit
-(`runs/signoff/release_run.rst`). The second closing build of 25 December (`runs/signoff/closing_run3.rst`) ran the
-flow of c120a87 from the floorplan on.
+(`runs/signoff/release_run.rst`). The third closing build of 25 December (`runs/signoff/closing_run4.rst`) ran the
+flow of 4ad4f10, from the global route on a6a70b0.
 
 Closed:
 
 - The specification, the interface specification and the design review, with the Murphi models of the order
   messages and of the update pipeline.
 - The RTL at 20 banks, frozen at 0e3791c and changed since for reasons from reports and failing tests (the event
-  queue as a ring, 1af26fe and 1e9d66f), with the reference model, the generated cases and the testbench.
+  queue as a ring, 1af26fe and 1e9d66f; the ingress register on the free clock, f89f9fb; the return tree along the
+  floorplan and the write copies, 2332978), with the reference model, the generated cases and the testbench.
 - The flow from a clean checkout to GDS, the ECO stage, the hand-off views and `make signoff`, which runs the
-  sign-off command and the project's own checks and goes on after a failing check.
-- Routing, DRC and LVS of the routed block: no judged marker, once the ECO stage no longer extracts in its own
-  session (`runs/route/eco_stage.rst`).
-- Hold at every corner in both modes, the output budgets, capacitance, port-register skew (the ECO's clock edits on
-  the routed arrivals, `runs/route/eco_clock.rst`), static IR drop (the grid of 3b48a46,
-  `runs/floorplan/power_grid_m5.rst`), the hold-buffer count (2,636, once the global-route stage no longer repairs)
-  and the clock-pin slew limit: met in the second closing build.
-- The hand-off timing models against the netlist at SS, FF and TT (`signoff-handoff`).
+  sign-off command and the project's own checks, goes on after a failing check and ends with the verdict.
+- Routing, DRC and LVS of the routed block, static IR drop, capacitance, the output budgets, port-register skew and
+  hold at SS and TT: met in the third closing build.
+- No input port reaches a clock-gate enable (review case R15), and no signal runs on M7: met in the third closing
+  build.
 
 Open:
 
-- Setup at SS, -70.7 ps on the return stage's bank-select mux in the second closing build (closing build of
-  8f84df9: -160.2 ps). The return tree is now built along the floorplan (review case R16), and a trial build's
-  global route meets the return stage in every bank (+30.7 ps at the least) but still misses the write stage at
-  banks 3 and 7 (-15.8 and -17.2 ps) and the `evt_data` outputs (-32.8 ps before the ECO's clock edits); no
-  detailed route of it has been timed (`runs/route/return_tree.rst`).
-- 91 slew misses at SS in the second closing build, on nets that the ECO's repair judged on estimates and then
-  routed again. The global-route stage now buffers long nets before the first detailed route (review case R19);
-  not yet routed.
-- The write-data copies add hold buffers (2,285 after the tree in the trial build, against 1,958 in the second
-  closing build), so the target of fewer than 3,000 has less room for the ECO's repair.
-- The clock tree: 521.1 ps mean insertion and 110.2 ps spread at SS after repair (flow estimate) against 350 and
-  50 ps.
-- `s_axis_tvalid` reaches the ingress register's clock-gate enable in the same cycle (`make gate-enable-paths`
-  fails on it; `runs/signoff/gate_enable_paths.rst`). The RTL of f89f9fb removes that gate (review case R15) and
-  passes the check on its synthesized netlist and clock-tree database, but no routed build of it has been made.
-- Review case R13: with a wire on every reserved M7 track, the second closing build loses 123.0 ps of setup at SS
-  (-72.05 to -195.06 ps) and its hold at FF falls to -1.98 ps with the clock nets' coupling doubled; resistance-aware
-  routing put 34,078 um of signal M7 beside the reserved tracks (the closing build of 8f84df9 lost 3.65 ps there).
-  The global router now keeps every signal off M7. In the third closing build no signal runs on M7, and the
-  reserved-track wires cost 18.4 ps of setup at SS (-26.73 to -45.09 ps) and take hold at FF from -1.61 to
-  -2.47 ps; the check still fails, since the block misses both without the wires (`runs/signoff/r13_coupling.txt`).
+- Setup at SS, -24.9 ps (24 endpoints) in the third closing build, on the return stage's channel reductions: an
+  OR5x1 of 163.4 ps into the crossing wire and the final OR3x1, single-strength gates that the ECO did not size. The
+  macro's read pins now drive at most 4.1 um to their select gates (250.6 um before).
+- Hold at FF, -2.2 ps on two write-copy paths, and 3,128 hold buffers against fewer than 3,000: the cost of a copy
+  of the write register beside its macros (review case R17).
+- One slew pin at SS (335 ps) and one clock pin at 60.8 ps at TT.
+- The `rtl` check of the sign-off command fails on the third closing build's netlist (register matching after the
+  RTL changes); not yet traced.
+- The hand-off timing model at SS differs from the netlist by 7.64 ps on `evt_data[191]` (tolerance 5 ps).
+- The clock tree: 520.8 ps mean insertion and 99.6 ps spread at SS after repair (flow estimate) against 350 and
+  50 ps; its OCV cost on a bank path is about 15 ps more than planned (`runs/route/return_tree.rst`).
+- Review case R13: the reserved-track wires cost 18.4 ps of setup at SS in the third closing build (123.0 ps in the
+  second, with signal wire on M7); the check fails while the block misses without the wires
+  (`runs/signoff/r13_coupling.txt`).
 - Survivors of the mutant draw. Survivor 30 (a lost reset of the ingress's header-truncation pulse) is proved
   equivalent under the reset rule by `make formal-survivor30`, and the sign-off command still lists it because its
   own proof does not decide it. The ingress change of f89f9fb moved the draw, which now also leaves survivor 109
