@@ -90,7 +90,10 @@ The new failure is ``rtl``:
 The synthesized netlist holds five flops that synthesis left unnamed (``_64465_`` to ``_64469_``, DFFHQNx1), where
 the closing build of c120a87 had three, and ``u_regs.increment_q[4]`` is not in it by name. The final netlist equals
 the synthesized one and passes every gate-level run, so the check's register matching broke with the RTL of
-f89f9fb or 2332978. Which register synthesis renamed or merged first was not found in this session.
+f89f9fb or 2332978. Which register synthesis renamed or merged first was not found in this session. Of the 1,164
+registers that the check lists as unmatched, 512 are the write copies and 256 ``write_data``. One cause that fits
+and was not tested: each copy's gate enable reads a constant bank mask at ``modify.bank``, and that index runs past
+the 20 banks for the values 20 to 31, where the RTL reads X.
 
 Of the project's own checks, ``signoff-handoff`` failed (below), ``test-xcheck``, ``signoff-scan`` (16 chains
 flushed), ``signoff-final`` (SLVT 11.9% of 57,019 cells) and ``signoff-gate-enables`` (0 paths) passed, and
