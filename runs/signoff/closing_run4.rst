@@ -217,8 +217,18 @@ with that table emptied), and its report on the same results (``runs/signoff/r13
 The reserved-track wires cost 18.4 ps of setup at SS with their coupling doubled, against 123.0 ps in the closing
 build of c120a87. The case still fails, because the block misses setup and hold without the wires too.
 
-Not run
--------
+End of the make
+---------------
 
-``signoff-evidence`` and ``signoff-margins`` of this ``make signoff`` had not ended when this record was written,
-and the ``make signoff`` verdict line is therefore not quoted here. No release was declared.
+``signoff-coupling`` failed within the ``make signoff``, since the report script of 4ad4f10 stopped on the empty
+list of M7 nets. ``signoff-evidence`` and ``signoff-margins`` passed and wrote ``runs/signoff/exit_evidence.txt``
+(lookup latency 5 cycles at bank 0 in RTL and on the final netlist) and ``runs/signoff/margins.txt``. The make
+ended at 22:24 UTC:
+
+::
+
+  sign-off checks: 6 passed, 5 failed
+  sign-off verdict: SIGNOFF FAIL lumut_fh (not signed off): 23 passed; failed: rtl, slack, clocks, electrical;
+    not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+No release was declared.

@@ -49,7 +49,7 @@ SIGNOFF FAIL, 23 checks passed; failed: rtl, slack, clocks, electrical.
 |---|---|---|---|
 | Core clock, every mode and corner | 853.333 ps, no negative slack | setup -24.9 ps SS (24 endpoints), +129.5 ps TT, +214.5 ps FF (func); hold +13.9 ps SS, +7.7 ps TT, -2.2 ps FF (2 endpoints, func and shift) | signoff `slack` |
 | Port budgets | as in the specification | met; `evt_data` output +4.1 ps at SS at the least | signoff `slack` |
-| Lookup latency to the farthest bank | at most 7 cycles | 6 cycles at the most in the bench (the insert of a replace); 5 at bank 0 in the exit evidence of the second closing build (`runs/signoff/exit_evidence.txt`) | signoff `bench` |
+| Lookup latency to the farthest bank | at most 7 cycles | 5 cycles at bank 0 (the farthest from the die centre) in RTL and on the final netlist; 6 for the insert of a replace | signoff `bench` and `gatesim` (`runs/signoff/exit_evidence.txt`) |
 | Sustained 100 Gb/s feed of minimum-length A, E, D | no backpressure, events match the model | 102.03 Gb/s, 0 backpressure cycles; the workload run passes on the synthesized and final netlists from four start states | signoff `bench`, `gatesim` |
 | Every bench run on RTL and netlists | BENCH PASS | 16 of 16 on RTL, 24 of 24 on the synthesized and final netlists | signoff `bench`, `gatesim` |
 | Mutants | 85% of 30, 70% of 20 in control logic | 96.7% (one more proved equivalent by the command), 95% (survivors 30 and 109 listed, both proved equivalent by `make formal-survivors`) | signoff `mutants` |
