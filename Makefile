@@ -14,7 +14,7 @@ all: place
 -include flow/flow.mk
 
 # CI: stale cases, function checks, placement, early sign-off, floorplan targets
-CHECKS := test-cases test-xcheck test-function test-place test-early test-floorplan test-scan
+CHECKS := test-cases test-xcheck test-index test-function test-place test-early test-floorplan test-scan
 
 # Run each check of a list, go on after a failure, and fail at the end
 define run-checks
@@ -40,6 +40,11 @@ test-function:
 test-cases:
 	$(PYTHON) model/test_model.py
 	$(PYTHON) model/generate_cases.py --check
+
+# Every variable index of the RTL proved inside its array, and the proof on a copy with a narrow mask
+test-index:
+	$(PYTHON) scripts/index_check.py
+	tests/index/check_bad_index.sh
 
 # Four-state reset check of the RTL in Icarus, and the same check on a copy with a lost reset
 test-xcheck:

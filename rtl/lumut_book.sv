@@ -529,12 +529,13 @@ module lumut_book
     if (channel_columns(c, BANKS) == 1) begin : gen_spine
       assign channel_write_data[c] = write_data;
     end else begin : gen_copy
-      logic [BANKS-1:0] members;
-      logic             copy_clk;
-      logic [255:0]     copy;
+      logic [2**BANK_BITS-1:0] members;
+      logic                    copy_clk;
+      logic [255:0]            copy;
 
-      for (genvar b = 0; b < BANKS; b++) begin : gen_member
-        assign members[b] = bank_channel(b, BANKS) == c;
+      // Span every value of the bank field, so that no bank number reads past the mask
+      for (genvar b = 0; b < 2**BANK_BITS; b++) begin : gen_member
+        assign members[b] = b < BANKS && bank_channel(b, BANKS) == c;
       end
 
       lumut_clock_gate u_copy_gate (
