@@ -36,7 +36,8 @@ module lumut_ahb_slave (
     WAIT_ACK     = 3'd5
   } state_e;
 
-  state_e      state;
+  // Keep the state encoding, so that the state register keeps its name in the netlist
+  (* fsm_encoding = "none" *) state_e state;
   state_e      state_next;
   logic        acknowledge_sync;
   logic        ready_sync;

@@ -49,7 +49,6 @@ module lumut_book
     logic [63:0]          reference;
     logic [BANK_BITS-1:0] bank;
     logic [7:0]           set;
-    logic [TAG_BITS-1:0]  tag;
     logic [15:0]          locate;
     logic                 side;
     logic [31:0]          price;
@@ -101,7 +100,6 @@ module lumut_book
   // Cycle 0 decision
   logic                  replace_second;
   logic                  head_insert;
-  logic [TAG_BITS-1:0]   head_tag;
   update_t               head_update;
   logic                  match_younger;
   logic                  old_same_bank;
@@ -176,10 +174,7 @@ module lumut_book
   logic                  write_load;
 
   // Select the key of this load, the new key for the insert of a replace
-  // The tag is the key above its low byte. With the bank and set it gives the key back for
-  // any bank count up to 256, because 256 consecutive keys never share a bank and a set.
   assign head_insert = head.kind == KIND_REPLACE && replace_second;
-  assign head_tag = head_insert ? head.new_key[KEY_BITS-1:8] : head.reference[KEY_BITS-1:8];
 
   always_comb begin
     head_update.letter = head.letter;
@@ -189,7 +184,6 @@ module lumut_book
     head_update.reference = head_insert ? 64'(head.new_key) : head.reference;
     head_update.bank = head_insert ? head.new_bank[BANK_BITS-1:0] : head.key_bank[BANK_BITS-1:0];
     head_update.set = head_insert ? head.new_set : head.key_set;
-    head_update.tag = head_tag;
     head_update.locate = head.locate;
     head_update.side = head.side;
     head_update.price = head.price;
@@ -327,7 +321,8 @@ module lumut_book
   );
 
   // Cycle 2, subscription word out of its macro
-  always_ff @(posedge clk) begin
+  // Equal registers here and below are kept, so that every register of the RTL keeps its name in the netlist
+  (* keep *) always_ff @(posedge clk) begin
     sub_reading_high <= sub_index[11];
     request_sub_high <= parsed.locate[11];
   end
@@ -360,7 +355,7 @@ module lumut_book
   end
 
   // Cycles 1 and 2, bank requests
-  always_ff @(posedge clk) begin
+  (* keep *) always_ff @(posedge clk) begin
     read_set <= parsed.set;
   end
 
@@ -426,13 +421,15 @@ module lumut_book
   end
 
   // Take valid and tag of each way, from bits 127 and 126:77
+  // The tag is the key above its low byte, so it is taken from the reference. With the bank and set it gives
+  // the key back for any bank count up to 256, because 256 consecutive keys never share a bank and a set.
   for (genvar w = 0; w < 2; w++) begin : gen_match_way
     logic                valid;
     logic [TAG_BITS-1:0] tag;
 
     assign valid = selected[w*128 + 127];
     assign tag = selected[w*128 + 77 +: TAG_BITS];
-    assign selected_hit[w] = valid && tag == match.tag;
+    assign selected_hit[w] = valid && tag == match.reference[KEY_BITS-1:8];
   end
 
   always_ff @(posedge clk) begin
@@ -451,7 +448,7 @@ module lumut_book
     .insert             (modify.insert),
     .subscribed         (modify_subscribed),
     .reference          (modify.reference),
-    .tag                (modify.tag),
+    .tag                (modify.reference[KEY_BITS-1:8]),
     .locate             (modify.locate),
     .side               (modify.side),
     .price              (modify.price),

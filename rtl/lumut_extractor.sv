@@ -103,7 +103,8 @@ module lumut_extractor
   assign whole = record_valid & !record_truncated;
   assign handled = whole & known & record_length == body_length & !reference_bad;
 
-  always_ff @(posedge clk) begin
+  // Keep msg_handled apart from parsed_valid, so that both keep their names in the netlist
+  (* keep *) always_ff @(posedge clk) begin
     if (rst) begin
       parsed_valid <= 1'b0;
       msg_handled <= 1'b0;

@@ -94,12 +94,18 @@ module lumut_key_map
   logic [7:0]                        offset;
 
   // Add the residues of the key chunks in groups, each residue below BANKS
+  // The residue table is read as a decoder and an OR, like the tables below, so that synthesis does not
+  // infer a ROM and move the extractor's register behind it.
   assign padded = (CHUNKS*CHUNK_BITS)'(key);
 
   always_comb begin
     group_total = '0;
     for (int i = 0; i < CHUNKS; i++) begin
-      residue[i] = RESIDUE[(i*2**CHUNK_BITS + int'(padded[i*CHUNK_BITS +: CHUNK_BITS]))*5 +: 5];
+      residue[i] = '0;
+      for (int value = 0; value < 2**CHUNK_BITS; value++) begin
+        residue[i] = residue[i] |
+                     (RESIDUE[(i*2**CHUNK_BITS + value)*5 +: 5] & {5{padded[i*CHUNK_BITS +: CHUNK_BITS] == CHUNK_BITS'(value)}});
+      end
       group_total[i / GROUP_CHUNKS] = group_total[i / GROUP_CHUNKS] + GROUP_BITS'(residue[i]);
     end
   end

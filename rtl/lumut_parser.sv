@@ -206,7 +206,8 @@ module lumut_parser
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Keep the counter pulses apart from the equal stage valids, so that both keep their names in the netlist
+  (* keep *) always_ff @(posedge clk) begin
     if (rst) begin
       counts <= '0;
     end else begin
