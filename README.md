@@ -60,7 +60,7 @@ SIGNOFF FAIL, 23 checks passed; failed: rtl, slack, clocks, electrical.
 | Cells | at most 1.5 x 100,000 | 42,619 after synthesis (39,419 without buffers and ties), 57,019 routed | signoff `size`, `make signoff-final` |
 | Outline | die at most 143,505 um2 | 393.120 x 365.040 um, 143,505 um2 | signoff `goals` |
 | SLVT share | at most 32% of cells | 11.9% | `make signoff-final` |
-| Clock tree, core_clk | mean insertion at most 350 ps, spread at most 50 ps (SS) | 520.8 ps, 99.6 ps after repair (flow estimate) | clock-tree stage log |
+| Clock tree, core_clk | mean insertion at most 350 ps, spread at most 50 ps (SS) | missed: 520.8 ps, 99.6 ps after repair (flow estimate) | clock-tree stage log |
 | Port-register skew | 5% of the period, 42.7 ps | 19.8 ps at SS, 14.2 ps at TT, 10.7 ps at FF | signoff `clocks` |
 | Clock-pin slew | 60 ps | 60.8 ps at TT on one pin (`u_regs.u_request_sync.meta`) | signoff `clocks` |
 | Slew and capacitance | 320 ps, Liberty | 1 pin at 335 ps at SS; capacitance met (16.5 fF at the most) | signoff `electrical` |
