@@ -186,3 +186,37 @@ the specification, made before the return tree was rebuilt. They are recorded in
      - The global-route stage repairs slew, capacitance and wires over 120 um on its own parasitics and routes the
        changes incrementally, so the first detailed route carries the long nets' buffers and the ECO only mends.
      - The electrical checks of the sign-off run.
+   * - R20
+     - Each write copy's clock-gate enable read a mask of the 20 banks at the five-bit ``modify.bank``, so bank
+       numbers 20 to 31 read X in the RTL, and synthesis was free to resolve them either way.
+     - medium
+     - The mask spans all 32 values of the field, zero past the last bank. Every variable index of the RTL is now
+       proved in range by a SAT query for each read, on the flattened RTL with registers and macros as free inputs.
+     - ``make test-index``, which also fails on a copy of the RTL with the 20-entry mask.
+   * - R21
+     - The RTL held registers equal to others (the update's tag and the reference above its low byte, the bank
+       read address and the request's set, ``msg_handled`` and ``parsed_valid``), and the key maps' residue table
+       became a ROM that pulled the extractor's register behind it. Synthesis merged each pair under one of the two
+       names by hash order, and an unrelated change to the ingress moved that choice, so the sign-off check of the
+       final netlist against the RTL lost 263 registers and failed on 1,381.
+     - medium
+     - The tag is taken from the reference, the residue table is read as a decoder and an OR, the equal registers
+       that serve a purpose of their own are kept by ``(* keep *)`` on their blocks, and the AHB slave's state keeps
+       its encoding.
+     - ``signoff run --only rtl`` on the synthesized netlist: every register paired, 35,607 compare points.
+   * - R22
+     - The channel reductions were whatever ABC chose for the OR of the tree: an OR5x1 of 163.4 ps drove 19.1 fF of
+       crossing wire, and an OR3x1 stood away from the match register. One select register a bank drove 256 gates
+       through an INVx4, a BUFx5 and a BUFx24. The return stage missed by 24.9 ps at SS in the third closing build.
+     - high
+     - Inverting kit cells in the RTL, since ABC maps a kept NOR as an OR and an inverter: a NOR2x2 of two
+       neighbouring banks, a NAND2x2 of a column's pairs, a NOR2x2 at the channel's exit onto the crossing, and a
+       NAND3x1 join that the placement stage moves beside its match register. Each bank has eight select copies,
+       kept apart by ``(* keep *)``, each moved to the middle of its 32 gates. A fresh review of sections Channels
+       and Return stage before the RTL landed found that the four-state check and the index check could not read
+       the kit cells (both now read them), that ``NAND2x1p5`` is a dont-use cell of the platform and that the
+       first two levels needed the x2 strength for the 88 um between neighbouring banks (both taken), that the
+       specification's placement of copies and joins needed a flow step (added, FLW-0035 to FLW-0037), and that
+       channel A's crossing is about 100 um longer than channel B's. It also predicted that toggle coverage of the
+       tree would fall below the limit; the coverage check passed.
+     - ``make bank-stages`` and the return-stage table of the specification on the trial build's global route.

@@ -360,11 +360,16 @@ leave free, and drops into the channel at each bank. A 33.25 um column has 692 M
 
 Column 3 has no channel. Its pins face the spine, and its bank-local logic is placed there. The return tree is
 built along this layout. Each bank's word is selected at its macro, by one AND gate a bit that stands beside the read
-pins, so the wire out of the bank starts at a gate that can be sized. The eight banks of a channel are reduced in
-the channel, and the four banks of column 3 in the spine. A final OR at the match register joins the three channel
-words. The crossings into the spine run on M5 and M6, over columns 2 and 3 from channel A and over column 4 from
-channel B. Synthesis keeps the nets between the levels (``u_book.u_return_tree.bank_word`` and ``channel_word``),
-and the placement stage moves each select gate next to its read pin after global placement. The grouping of columns
+pins, so the wire out of the bank starts at a gate that can be sized. Each bank has eight copies of its select
+register, one for each 32-bit slice of the word, so that no select net runs the length of a macro. The banks of a
+channel are reduced in the channel by inverting gates only: a NOR2 of two neighbouring banks, a NAND2 of a column's
+two pairs, and a NOR2x2 of the channel's two columns at the channel's exit, which drives the crossing into the
+spine. The four banks of column 3 are reduced in the spine in the same way. A NAND3 beside each match register
+joins the three channel words. The reduction and join gates are kit cells in the RTL, because ABC maps a kept NOR as
+an OR and an inverter. The crossings into the spine run on M5 and M6, over columns 2 and 3 from channel A and over
+column 4 from channel B. Synthesis keeps the select nets (``u_book.u_return_tree.bank_word``) and the crossings
+(``channel_word_n``), and the placement stage moves each select gate next to its read pin, each select copy to the
+middle of its slice's gates, and each join gate next to its match register after global placement. The grouping of columns
 into channels is computed in the package from ``BANKS``, in the same way as the floorplan script's layout. In the placed design the farthest bank read pin, on bank 3 in column 1, is about 270 um
 of Manhattan distance from the middle of the registers that capture the return word, against about 240 um in the plan
 at 16 banks.
@@ -524,7 +529,7 @@ arrives at about 928 ps.
      - 250
    * - Bank select at the macro's read pins, one level
      - 30
-   * - Reduction of a channel's eight banks, two levels
+   * - Reduction of a channel's eight banks, three inverting levels
      - 100
    * - Final reduction at the match register, one level
      - 50

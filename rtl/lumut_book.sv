@@ -139,7 +139,7 @@ module lumut_book
 
   // Banks
   logic [BANKS-1:0]        read_request;
-  logic [BANKS-1:0]        read_select;
+  logic [BANKS-1:0][SELECT_COPIES-1:0] read_select;
   logic [BANKS-1:0]        write_request;
   logic [7:0]              read_set;
   logic [BANKS-1:0][255:0] bank_read;
@@ -366,13 +366,22 @@ module lumut_book
     always_ff @(posedge clk) begin
       if (rst) begin
         read_request[b] <= 1'b0;
-        read_select[b] <= 1'b0;
         write_request[b] <= 1'b0;
       end else begin
         read_request[b] <= parsed_valid && parsed.uses_table && parsed.bank == BANK_BITS'(b);
-        read_select[b] <= read_request[b];
         write_request[b] <= sweep_banks ||
                             (modify_valid && modify.uses_table && modify_keep && modify.bank == BANK_BITS'(b));
+      end
+    end
+
+    // Copy the select for each slice of the read pins, kept apart from synthesis's merging of equal registers
+    for (genvar s = 0; s < SELECT_COPIES; s++) begin : gen_select
+      (* keep *) always_ff @(posedge clk) begin
+        if (rst) begin
+          read_select[b][s] <= 1'b0;
+        end else begin
+          read_select[b][s] <= read_request[b];
+        end
       end
     end
 

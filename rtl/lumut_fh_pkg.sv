@@ -97,6 +97,9 @@ package lumut_fh_pkg;
   // channel from the outside in, and a side with an odd count keeps one column against the spine on its own.
   localparam int COLUMN_BANKS = 4;
 
+  // Copies of each bank's read select, one for each slice of the word at the read pins
+  localparam int SELECT_COPIES = 8;
+
   function automatic int bank_columns(int banks);
     return (banks + COLUMN_BANKS - 1) / COLUMN_BANKS;
   endfunction
@@ -136,6 +139,15 @@ package lumut_fh_pkg;
       end
     end
     return columns;
+  endfunction
+
+  function automatic int channel_first_column(int channel, int banks);
+    for (int c = 0; c < bank_columns(banks); c++) begin
+      if (column_channel(c, banks) == channel) begin
+        return c;
+      end
+    end
+    return 0;
   endfunction
 
 endpackage

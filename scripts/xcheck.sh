@@ -10,7 +10,7 @@ work=$root/build/xcheck/run_$(basename "$rtl")
 rm -rf "$work"
 mkdir -p "$work"
 
-# Take the clock gate's model from the kit's cell library, renamed to its flavor
+# Take the models of the kit cells in the RTL from the kit's cell library, renamed to their flavors
 python3 "$root/scripts/scan_flush.py" models "$kit" "$work" > "$work/models.txt" || exit 1
 echo "xcheck: RTL from $rtl"
 
@@ -20,7 +20,7 @@ for file in "$rtl"/*.sv; do
   [[ $file == */lumut_fh_pkg.sv ]] || sources+=("$file")
 done
 if ! iverilog -g2012 -o "$work/xcheck.vvp" -s lumut_fh_xcheck "${sources[@]}" "$root"/sim/*.sv \
-    "$root/tests/xcheck/lumut_fh_xcheck.sv" "$work/cells_R.v" "$work/cells_L.v" > "$work/compile.log" 2>&1; then
+    "$root/tests/xcheck/lumut_fh_xcheck.sv" "$work/cells_R.v" "$work/cells_L.v" "$work/cells_SL.v" > "$work/compile.log" 2>&1; then
   grep -v "sorry: constant selects" "$work/compile.log" | head -20
   echo "XCHECK FAIL: the RTL did not compile"
   exit 1
