@@ -121,7 +121,7 @@ handoff-sdc-check = $(HANDOFF_RUN) RUN_SCRIPT=$(HANDOFF_SCRIPTS)/check_sdc.tcl R
 # Model and netlist port slacks of one corner: $(1) corner, $(2) model Liberty, $(3) name of the model's results
 handoff-model-timing = cd $(HANDOFF_WORK) && HANDOFF_SIDE=model HANDOFF_CORNER=$(1) HANDOFF_LIBERTY=$(2) \
   HANDOFF_VIEWS=$(HANDOFF_VIEWS) HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_TIMES=$(HANDOFF_WORK)/$(3).txt \
-  sta -no_init -no_splash -exit -threads 4 $(HANDOFF_SCRIPTS)/port_timing.tcl > logs/$(3).log 2>&1 \
+  sta -no_init -no_splash -exit -threads $(NUM_CORES) $(HANDOFF_SCRIPTS)/port_timing.tcl > logs/$(3).log 2>&1 \
   || { tail -20 logs/$(3).log; exit 1; }; \
   python3 $(HANDOFF_SCRIPTS)/compare_port_timing.py --label "timing model $(1)" \
     $(HANDOFF_WORK)/port_timing_netlist_$(1).txt $(HANDOFF_WORK)/$(3).txt
@@ -186,6 +186,12 @@ handoff-check-damaged: $(HANDOFF_VIEWS)/lumut_fh_func_slow.sdc $(HANDOFF_VIEWS)/
 	! ( $(call handoff-model-timing,slow,$(HANDOFF_DAMAGED)/lumut_fh_slow.lib,port_timing_damaged_slow) ) \
 	  > $(HANDOFF_DAMAGED)/liberty.log
 	grep "s_axis_tvalid.*setup.*beyond tolerance" $(HANDOFF_DAMAGED)/liberty.log
+	python3 $(HANDOFF_SCRIPTS)/damage.py measured $(HANDOFF_WORK)/output_tables_slow.txt \
+	  $(HANDOFF_DAMAGED)/output_tables_slow.txt
+	! python3 $(HANDOFF_SCRIPTS)/output_tables.py patch $(HANDOFF_WORK)/lumut_fh_slow_raw.lib \
+	  --measured $(HANDOFF_DAMAGED)/output_tables_slow.txt --output $(HANDOFF_DAMAGED)/lumut_fh_slow_tables.lib \
+	  > $(HANDOFF_DAMAGED)/tables.log 2>&1
+	grep "without a measurement.*evt_data\[191\]" $(HANDOFF_DAMAGED)/tables.log
 	python3 $(HANDOFF_SCRIPTS)/damage.py lef $(HANDOFF_LEF) $(HANDOFF_DAMAGED)/lumut_fh.lef
 	! python3 $(HANDOFF_SCRIPTS)/check_lef.py $(HANDOFF_DAMAGED)/lumut_fh.lef --tech-lef $(HANDOFF_TECH_LEF) \
 	  > $(HANDOFF_DAMAGED)/lef.log 2>&1

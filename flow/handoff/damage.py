@@ -36,6 +36,11 @@ def damage_liberty(text):
     return text[:start] + "timing()".join(groups) + text[end:], count
 
 
+def damage_measured(text):
+    # Lose the measurement of evt_data[191] at its largest load
+    return re.subn(r"^evt_data\[191\] 1474\.56 .*\n", "", text, count=1, flags=re.M)
+
+
 def damage_lef(text):
     # Put an M7 obstruction on the reserved track at x = 0.016 + 0.192 * 500 um
     x = 0.016 + 0.192 * 500
@@ -45,14 +50,14 @@ def damage_lef(text):
 
 def main():
     parser = argparse.ArgumentParser(description="Write a damaged copy of a hand-off view.")
-    parser.add_argument("kind", choices=["sdc", "budget", "liberty", "lef"])
+    parser.add_argument("kind", choices=["sdc", "budget", "liberty", "measured", "lef"])
     parser.add_argument("source")
     parser.add_argument("output")
     args = parser.parse_args()
 
     text = open(args.source).read()
     damaged, count = {"sdc": damage_sdc, "budget": damage_budget, "liberty": damage_liberty,
-                       "lef": damage_lef}[args.kind](text)
+                       "measured": damage_measured, "lef": damage_lef}[args.kind](text)
     if count == 0:
         sys.exit(f"Nothing to damage in {args.source}")
     with open(args.output, "w") as file:

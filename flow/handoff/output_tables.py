@@ -12,6 +12,14 @@ VALUES = re.compile(r'^(\s*values\(")([^"]+)("\);.*)$')
 CAPACITANCE = re.compile(r'^(\s*capacitance\s*:\s*)([0-9.eE+-]+)\s*;')
 
 
+# Load as a key, to six significant digits
+# The Liberty writer prints single-precision loads (1474.56006 for
+# 1474.56 fF), so an index value and its measurement differ in the last
+# digits.
+def load_key(load):
+    return f"{float(load):.6g}"
+
+
 def output_arcs(lines):
     # Output pins with their related clock and load index
     arcs = {}
@@ -38,7 +46,7 @@ def plan(library):
     if not arcs:
         sys.exit(f"{library}: no clock-to-output arc")
     loads = sorted({load for arc in arcs.values() for load in arc["index"]})
-    print("loads " + " ".join(f"{load:g}" for load in loads))
+    print("loads " + " ".join(sorted({load_key(load) for load in loads}, key=float)))
     for pin, arc in sorted(arcs.items()):
         print(f"port {pin} {arc['clock']}")
 
@@ -50,12 +58,18 @@ def patch(library, measured_path, output):
             fields = line.split()
             if len(fields) != 6:
                 sys.exit(f"{measured_path}: cannot read line '{line.rstrip()}'")
-            port, load = fields[0], float(fields[1])
-            measured[(port, round(load, 4))] = dict(zip(("cell_rise", "cell_fall", "rise_transition",
+            port, load = fields[0], fields[1]
+            measured[(port, load_key(load))] = dict(zip(("cell_rise", "cell_fall", "rise_transition",
                                                          "fall_transition"), fields[2:]))
     lines = open(library).read().split("\n")
+    arcs = output_arcs(lines)
     patched_pins = set()
-    skipped = set()
+    unmeasured = set()
+
+    # Outputs without a late path in this mode (scan_out under the
+    # functional SDC) keep the written pin whole
+    untimed = {port for (port, load), values in measured.items()
+               if port in arcs and "none" in (values["cell_rise"], values["cell_fall"])}
     pin = None
     table = None
     index = None
@@ -74,25 +88,14 @@ def patch(library, measured_path, output):
             index = [float(value) for value in found.group(1).split(",")]
             continue
         found = VALUES.match(line)
-        if found and table and index and (pin, round(index[0], 4)) in measured:
-            values = []
-            for load in index:
-                value = measured.get((pin, round(load, 4)), {}).get(table)
-                if value is None or value == "none":
-                    values = None
-                    break
-                values.append(f"{float(value):.5f}")
-            if values is None:
-                skipped.add(pin)
+        if found and table and pin in arcs and pin not in untimed:
+            values = [measured.get((pin, load_key(load)), {}).get(table) for load in index or []]
+            if not values or None in values or "none" in values:
+                unmeasured.add(pin)
             else:
-                lines[number] = found.group(1) + ",".join(values) + found.group(3)
+                lines[number] = found.group(1) + ",".join(f"{float(value):.5f}" for value in values) + found.group(3)
                 patched_pins.add(pin)
             table = None
-        elif found and table:
-            skipped.add(pin)
-            table = None
-    outputs = {port for port, load in measured}
-    skipped = (skipped & outputs) - patched_pins
 
     # The measured tables hold the port's own net: they were timed with
     # its wire and the load set on the port. A reader adds an output pin's
@@ -111,18 +114,25 @@ def patch(library, measured_path, output):
             cleared.append((float(found.group(2)), pin))
             lines[number] = found.group(1) + "0.0000;"
             pin = None
-    with open(output, "w") as file:
-        file.write("\n".join(lines))
-    print(f"Output tables: {len(patched_pins)} outputs rewritten from the netlist, {len(skipped)} left as written "
-          f"({', '.join(sorted(skipped)[:4])}{' ...' if len(skipped) > 4 else ''})")
+    print(f"Output tables: {len(patched_pins)} of {len(arcs)} outputs rewritten from the netlist")
+    if untimed:
+        print(f"Output tables: {len(untimed)} outputs without a late path in this mode kept as written "
+              f"({', '.join(sorted(untimed)[:4])}{' ...' if len(untimed) > 4 else ''})")
     if cleared:
         largest, largest_pin = max(cleared)
         print(f"Output tables: pin capacitance cleared on {len(cleared)} outputs, largest {largest:.4f} fF "
               f"({largest_pin})")
-    if not patched_pins:
-        sys.exit("Output tables: no output rewritten")
+
+    # Write no model with a timed output that keeps a table of
+    # write_timing_model, which leaves out the port wire and reads several
+    # picoseconds early
+    if unmeasured or not arcs:
+        sys.exit(f"Output tables: {len(unmeasured)} outputs without a measurement at every load of their tables "
+                 f"({', '.join(sorted(unmeasured)[:4])}{' ...' if len(unmeasured) > 4 else ''})")
     if len(cleared) != len(patched_pins):
         sys.exit(f"Output tables: {len(patched_pins)} outputs rewritten but {len(cleared)} pin capacitances found")
+    with open(output, "w") as file:
+        file.write("\n".join(lines))
 
 
 def main():
