@@ -185,7 +185,9 @@ Open:
 - One slew pin at SS (335 ps) and one clock pin at 60.8 ps at TT.
 - The `rtl` check of the sign-off command fails on the third closing build's netlist (register matching after the
   RTL changes); not yet traced.
-- The hand-off timing model at SS differs from the netlist by 7.64 ps on `evt_data[191]` (tolerance 5 ps).
+- The hand-off timing model at SS differed from the netlist by 7.64 ps on `evt_data[191]` (tolerance 5 ps) in the
+  third closing build, from a load-matching fault of the model writer; with it fixed, the views of that build's
+  database are 1.16 ps apart and `make signoff-handoff` passes (`runs/signoff/handoff_model.rst`).
 - The clock tree: 520.8 ps mean insertion and 99.6 ps spread at SS after repair (flow estimate) against 350 and
   50 ps; its OCV cost on a bank path is about 15 ps more than planned (`runs/route/return_tree.rst`).
 - Review case R13: the reserved-track wires cost 18.4 ps of setup at SS in the third closing build (123.0 ps in the
