@@ -64,21 +64,47 @@ test-scan: test-place
 	scripts/scan_flush.sh $(PLACED_ODB:.odb=.v)
 
 # Sign-off: the flow to GDS and the hand-off views, the signoff command on
-# every check group and mode, and the project's own checks of the routed block
-SIGNOFF_CHECKS := signoff-handoff signoff-run test-xcheck signoff-scan signoff-final signoff-floorplan signoff-reserved \
-  signoff-gate-enables signoff-coupling signoff-evidence signoff-margins
+# every check group and mode, and the project's own checks of the routed
+# block. The checks start in this order as threads come free, so the long
+# ones go first.
+SIGNOFF_CHECKS := signoff-run signoff-handoff signoff-coupling test-xcheck signoff-scan signoff-final signoff-floorplan \
+  signoff-reserved signoff-gate-enables signoff-evidence signoff-margins
 FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
 
 SIGNOFF_LOG = build/signoff/lumut_fh.log
 
-# Print the sign-off command's verdict after the checks, pass or fail
+# Cores of the sign-off run: the -j of SIGNOFF_ARGS, or else all but four
+# of NUM_CORES, which the hand-off, coupling and small checks share
+SIGNOFF_ARGS_JOBS = $(shell echo ' $(SIGNOFF_ARGS)' | sed -n 's/.* -j *\([0-9][0-9]*\).*/\1/p')
+SIGNOFF_JOBS ?= $(or $(SIGNOFF_ARGS_JOBS),$(shell echo $$(( $(NUM_CORES) > 5 ? $(NUM_CORES) - 4 : 1 ))))
+
+# Threads of each check (one unless given), and the checks whose output
+# another reads, which it waits for, pass or fail
+signoff-run.threads = $(SIGNOFF_JOBS)
+signoff-handoff.threads = 3
+signoff-evidence.after = signoff-run signoff-reserved signoff-handoff
+signoff-margins.after = signoff-run signoff-final
+
+# SIGNOFF_SCHEDULE=--dry-run shows each check's commands, and
+# SIGNOFF_SCHEDULE="--replay LOG --speed 100" replays an earlier run's wall times
+SIGNOFF_SCHEDULE ?=
+comma := ,
+empty :=
+space := $(empty) $(empty)
+
+# Print the flow's stage times and the sign-off command's verdict after
+# the checks, pass or fail
 signoff: final
 	@status=0; $(MAKE) --no-print-directory signoff-checks || status=1; \
+	$(PYTHON) scripts/stage_times.py $(FLOW_WORK)/logs/asap7/lumut_fh/$(FLOW_VARIANT); \
 	echo "sign-off verdict: $$(tail -n 1 $(SIGNOFF_LOG) 2>/dev/null || echo 'none, the sign-off run left no log')"; \
 	exit $$status
 
+# The checks side by side within NUM_CORES, each into build/signoff/checks
 signoff-checks:
-	$(call run-checks,$(SIGNOFF_CHECKS),sign-off checks: )
+	$(PYTHON) scripts/run_checks.py --threads $(NUM_CORES) --logs build/signoff/checks --label "sign-off checks: " \
+	  $(SIGNOFF_SCHEDULE) $(foreach check,$(SIGNOFF_CHECKS),$(check):$(or $($(check).threads),1)) \
+	  $(foreach check,$(SIGNOFF_CHECKS),$(if $($(check).after),--after $(check):$(subst $(space),$(comma),$(strip $($(check).after)))))
 
 # The hand-off views and their checks, as one check among the others, so
 # that a failing view check does not stop the sign-off run
@@ -89,7 +115,8 @@ signoff-handoff:
 # verdict SIGNOFF PASS counts as passed, since OPEN and PARTIAL exit 0.
 signoff-run:
 	@mkdir -p build/signoff
-	set -o pipefail; signoff run $(CONFIG) $(SIGNOFF_ARGS) --out build/signoff/lumut_fh 2>&1 | tee $(SIGNOFF_LOG)
+	set -o pipefail; signoff run $(CONFIG) $(if $(SIGNOFF_ARGS_JOBS),,-j $(SIGNOFF_JOBS)) $(SIGNOFF_ARGS) \
+	  --out build/signoff/lumut_fh 2>&1 | tee $(SIGNOFF_LOG)
 	@tail -n 1 $(SIGNOFF_LOG) | grep -q '^SIGNOFF PASS' || { echo "signoff-run: the verdict is not SIGNOFF PASS"; exit 1; }
 
 # Flush every chain of the final netlist in the order the clock tree stage left

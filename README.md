@@ -100,11 +100,20 @@ The sign-off command is
     make signoff NUM_CORES=12
 
 It runs the flow to GDS, builds the hand-off views and checks them, runs `signoff run signoff/lumut_fh.toml` on every
-check group in both modes, and then the project's own checks of the routed block: the four-state reset check, a
+check group in both modes, and the project's own checks of the routed block: the four-state reset check, a
 scan flush of the final netlist, SLVT share and utilization, outline, pins and their order, reserved M7 tracks,
 no input port reaching a clock-gate enable, review case R13 (the top level's buses on the reserved tracks), the exit
-evidence and the integration margins. It
-ends with the number of checks passed and failed. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`.
+evidence and the integration margins. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`.
+
+After the flow, the checks run side by side within `NUM_CORES` threads. The sign-off run takes the `-j` of
+`SIGNOFF_ARGS`, or else all but four threads (`SIGNOFF_JOBS`), the hand-off views take three, and the coupling case and
+the small checks one each. The exit evidence waits for the sign-off run, the reserved-track check and the hand-off
+views, and the margins wait for the sign-off run and the SLVT check, since they read their results. Every check
+runs whether or not another failed, writes its output to its own log in `build/signoff/checks/`, and is reported
+with its wall time and the last lines of its log. The command then lists each flow stage's time from the stage
+logs, the number of checks passed and failed, and, last, the sign-off verdict. With
+`SIGNOFF_SCHEDULE=--dry-run`, `make signoff-checks` shows each check's commands instead, and with
+`SIGNOFF_SCHEDULE="--replay LOG --speed 100"` it replays the wall times and results of an earlier run's log.
 
 Other targets:
 
