@@ -100,11 +100,20 @@ The sign-off command is
     make signoff NUM_CORES=12
 
 It runs the flow to GDS, builds the hand-off views and checks them, runs `signoff run signoff/lumut_fh.toml` on every
-check group in both modes, and then the project's own checks of the routed block: the four-state reset check, a
+check group in both modes, and the project's own checks of the routed block: the four-state reset check, a
 scan flush of the final netlist, SLVT share and utilization, outline, pins and their order, reserved M7 tracks,
 no input port reaching a clock-gate enable, review case R13 (the top level's buses on the reserved tracks), the exit
-evidence and the integration margins. It
-ends with the number of checks passed and failed. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`.
+evidence and the integration margins. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`.
+
+After the flow, the checks run side by side within `NUM_CORES` threads. The sign-off run takes the `-j` of
+`SIGNOFF_ARGS`, or else all but four threads (`SIGNOFF_JOBS`), the hand-off views take three, and the coupling case and
+the small checks one each. The exit evidence waits for the sign-off run, the reserved-track check and the hand-off
+views, and the margins wait for the sign-off run and the SLVT check, since they read their results. Every check
+runs whether or not another failed, writes its output to its own log in `build/signoff/checks/`, and is reported
+with its wall time and the last lines of its log. The command then lists each flow stage's time from the stage
+logs, the number of checks passed and failed, and, last, the sign-off verdict. With
+`SIGNOFF_SCHEDULE=--dry-run`, `make signoff-checks` shows each check's commands instead, and with
+`SIGNOFF_SCHEDULE="--replay LOG --speed 100"` it replays the wall times and results of an earlier run's log.
 
 Other targets:
 
@@ -185,7 +194,9 @@ Open:
 - One slew pin at SS (335 ps) and one clock pin at 60.8 ps at TT.
 - The `rtl` check of the sign-off command fails on the third closing build's netlist (register matching after the
   RTL changes); not yet traced.
-- The hand-off timing model at SS differs from the netlist by 7.64 ps on `evt_data[191]` (tolerance 5 ps).
+- The hand-off timing model at SS differed from the netlist by 7.64 ps on `evt_data[191]` (tolerance 5 ps) in the
+  third closing build, from a load-matching fault of the model writer; with it fixed, the views of that build's
+  database are 1.16 ps apart and `make signoff-handoff` passes (`runs/signoff/handoff_model.rst`).
 - The clock tree: 520.8 ps mean insertion and 99.6 ps spread at SS after repair (flow estimate) against 350 and
   50 ps; its OCV cost on a bank path is about 15 ps more than planned (`runs/route/return_tree.rst`).
 - Review case R13: the reserved-track wires cost 18.4 ps of setup at SS in the third closing build (123.0 ps in the
