@@ -3,11 +3,12 @@
 # Reads the detailed route (5_3_fillcell.odb), times it on parasitics
 # extracted from its wires, repairs slew, capacitance, setup and hold there
 # (Steiner estimates for the nets that it changes) with sizing, buffers and
-# hold cells, legalizes only what changed, routes every net globally and
-# then in detail again, writes 5_route.odb and 5_route.sdc for the final
-# stage, and times the result on parasitics extracted from the written
-# database.
+# hold cells, legalizes only what changed, routes only the changed nets
+# globally and in detail over the wires of the others, writes 5_route.odb
+# and 5_route.sdc for the final stage, and times the result on parasitics
+# extracted from the written database.
 
+set stage_start [clock seconds]
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_1_grt.sdc
 set ::eco_dir [file dirname [file normalize [info script]]]
@@ -83,8 +84,49 @@ proc snapshot { block } {
   return [list $insts $nets]
 }
 
+# Read the worst slack and total negative slack of each corner and check
+proc corner_slacks { } {
+  set slacks {}
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    foreach side {max min} check {setup hold} {
+      dict set slacks "$corner $check" [list [sta::time_sta_ui [sta::worst_slack_scene $scene $side]] \
+        [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]]
+    }
+  }
+  return $slacks
+}
+
+# Check that two masters have the same pins in the same places
+proc same_pins { db first second } {
+  set first [$db findMaster $first]
+  set second [$db findMaster $second]
+  if { [$first getWidth] != [$second getWidth] || [llength [$first getMTerms]] != [llength [$second getMTerms]] } {
+    return 0
+  }
+  foreach mterm [$first getMTerms] {
+    set other [$second findMTerm [$mterm getName]]
+    if { $other eq "NULL" } {
+      return 0
+    }
+    set box [$mterm getBBox]
+    set other_box [$other getBBox]
+    foreach side {xMin yMin xMax yMax} {
+      if { [$box $side] != [$other_box $side] } {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
 remove_fillers
 lassign [snapshot $block] insts_before nets_before
+
+# Open an incremental global route, so that the edits below renew the
+# guides of the nets that they touch and the other nets keep their own
+source [file join $::eco_dir pre_global_route.tcl]
+global_route -start_incremental
 
 # Buffer each scan input at its pin
 # The scan chains are stitched after the ports were buffered, so some
@@ -226,10 +268,9 @@ set hold_before [count_cells hold*]
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 # No buffer removal in the setup repair: with the incremental global route
 # open, removing a buffer stopped the stage (GRT-0703, no segment at the
-# pin). The stage no longer opens an incremental route, so the repair may
-# insert buffers again: without them it left the return stage at -77.2 ps
-# on its estimates (match_word[133], sizing and swaps only), where the
-# paths need repeaters on their long wires.
+# pin). Buffer insertion stays on, since without it the repair left the
+# return stage at -77.2 ps on its estimates (match_word[133], sizing and
+# swaps only), where the paths need repeaters on their long wires.
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 200 -skip_buffer_removal -verbose
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_*}]
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
@@ -301,34 +342,52 @@ foreach inst $locked {
 }
 check_placement
 
-# Count the nets whose pins changed or moved, then take the wires off
-# every signal net
-# The first detailed route stops after two passes, so its wires still
-# carry that route's violations; they serve the extraction above. The
-# ECO's route therefore starts from the global route's guides for every
-# net, those of the changed nets renewed by the incremental global route.
-# (An earlier version rerouted only the changed nets, over old wires that
-# an extraction in the same session had rewritten: 1.6 million violations
-# at 30% of the first pass. The extraction now has its own session.)
+# Keep the repair's own estimate for the table after the route
+set estimate [corner_slacks]
+report_corner_timing "ECO estimate before the route"
+
+# Take the wires off every net whose pins changed or moved
+# The other nets keep the first route's wires, so that the extracted
+# parasitics that the repair worked on stay true for them. Rerouted in
+# full, the third closing build's block went from +1.0 ps of setup at SS
+# on the ECO's estimates to -24.9 ps extracted after the route, with 2
+# cells resized and 1 buffer added by the setup repair. The old wires are
+# intact because the extraction runs in a session of its own. A cell
+# sized in place to a master with the same pins (a Vt swap) keeps its
+# wires.
 lassign [snapshot $block] insts_after nets_after
 set touched {}
+set swapped 0
 dict for {name state} $insts_after {
-  if { ![dict exists $insts_before $name] || [dict get $insts_before $name] ne $state } {
-    dict set touched $name 1
+  if { [dict exists $insts_before $name] } {
+    set before [dict get $insts_before $name]
+    if { $before eq $state } {
+      continue
+    }
+    lassign $before x y master orient
+    lassign $state new_x new_y new_master new_orient
+    if { $x == $new_x && $y == $new_y && $orient eq $new_orient && [same_pins [ord::get_db] $master $new_master] } {
+      incr swapped
+      continue
+    }
   }
+  dict set touched $name 1
 }
 dict for {name state} $insts_before {
   if { ![dict exists $insts_after $name] } {
     dict set touched $name 1
   }
 }
-set changed_nets 0
 set unwired 0
+set new_nets 0
 foreach net [$block getNets] {
   if { [$net isSpecial] } {
     continue
   }
   set name [$net getName]
+  if { ![dict exists $nets_before $name] } {
+    incr new_nets
+  }
   set changed [expr { ![dict exists $nets_before $name] || [dict get $nets_before $name] ne [dict get $nets_after $name] }]
   if { !$changed } {
     foreach iterm [$net getITerms] {
@@ -338,35 +397,69 @@ foreach net [$block getNets] {
       }
     }
   }
-  incr changed_nets $changed
-  if { [$net getWire] ne "NULL" } {
+  if { $changed && [$net getWire] ne "NULL" } {
     odb::dbWire_destroy [$net getWire]
     incr unwired
   }
 }
-puts "ECO: [dict size $touched] cells new, moved, resized or removed; $changed_nets nets changed; $unwired nets unwired for routing"
+puts "ECO: [dict size $touched] cells new, moved, resized or removed, $swapped swapped in place; $unwired nets unwired, $new_nets new nets"
 
-# Route every net globally again
-# Routed incrementally in what the other nets had left, the closing
-# build's new nets detoured: net31930 from the ECO's BUFx12f wire31931 ran
-# 330 um on M2 to M6 with 154 vias for 129 um between its pins, 60 fF and
-# 9.7 kohm, and its load saw 745.7 ps of slew. A fresh global route gives
-# every net the same claim on the tracks.
-source [file join $::eco_dir pre_global_route.tcl]
+# Route the changed nets globally
 set res_aware {}
 append_env_var res_aware ENABLE_RESISTANCE_AWARE -resistance_aware 0
-global_route {*}$::env(GLOBAL_ROUTE_ARGS) {*}$res_aware -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+global_route -end_incremental {*}$res_aware -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
+# Route the unwired nets in detail and repair the first route's violations
+# A pin whose access point moved with a new neighbour stops the router
+# with DRT-1231 where an untouched net's wire still ends on it. That net
+# loses its wire too, and the route starts again.
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log \
   -verbose 1]
 append_env_var route_args dbProcessNode -db_process_node 1
 append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 set_propagated_clock [all_clocks]
-detailed_route {*}$route_args
+set route_start [clock seconds]
+set route_log $::env(RESULTS_DIR)/5_4_eco_route.log
+for { set attempt 1 } { 1 } { incr attempt } {
+  if { ![catch { tee -file $route_log [list detailed_route {*}$route_args] } message] } {
+    break
+  }
+  set log [open $route_log]
+  set text [read $log]
+  close $log
+  if { $attempt == 5 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin_name] } {
+    utl::error FLW 62 "ECO detailed route failed: $message"
+  }
+  set split [string last / $pin_name]
+  set inst_name [string range $pin_name 0 [expr { $split - 1 }]]
+  set inst [$block findInst $inst_name]
+  if { $inst eq "NULL" } {
+    set inst [$block findInst [string map {\\ {}} $inst_name]]
+  }
+  if { $inst eq "NULL" } {
+    utl::error FLW 63 "ECO detailed route: no instance for pin $pin_name."
+  }
+  set net [[$inst findITerm [string range $pin_name [expr { $split + 1 }] end]] getNet]
+  if { [$net getWire] ne "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+    incr unwired
+  }
+  puts "ECO: DRT-1231 at $pin_name, [$net getName] unwired, route attempt [expr { $attempt + 1 }]"
+}
+set route_time [expr { [clock seconds] - $route_start }]
 if { ![design_is_routed] } {
   utl::error FLW 60 "The ECO left nets unrouted."
 }
+set drc_count 0
+set drc_report [open $::env(REPORTS_DIR)/5_4_eco_drc.rpt]
+while { [gets $drc_report line] >= 0 } {
+  if { [string match "violation type:*" $line] } {
+    incr drc_count
+  }
+}
+close $drc_report
+puts "ECO route: [expr { $unwired + $new_nets }] nets routed, $drc_count violations left, $route_time s"
 
 filler_placement $::env(FILL_CELLS)
 global_connect
@@ -384,3 +477,15 @@ report_checks -path_delay max -scenes slow -group_path_count 5 -endpoint_path_co
   -fields {slew cap fanout} -format full_clock_expanded > $::env(REPORTS_DIR)/5_4_eco_worst_setup.rpt
 report_checks -path_delay min -scenes fast -group_path_count 5 -endpoint_path_count 1 \
   -fields {slew cap fanout} -format full_clock_expanded > $::env(REPORTS_DIR)/5_4_eco_worst_hold.rpt
+
+# Set the ECO's estimate beside the extracted result
+set extracted [corner_slacks]
+puts "ECO result           estimate WNS   extracted WNS   estimate TNS   extracted TNS (ps)"
+dict for {key values} $estimate {
+  lassign $values estimate_worst estimate_total
+  lassign [dict get $extracted $key] extracted_worst extracted_total
+  puts [format "ECO result: %-10s %12.2f %15.2f %14.2f %15.2f" $key $estimate_worst $extracted_worst \
+    $estimate_total $extracted_total]
+}
+puts "ECO: [expr { $unwired + $new_nets }] nets routed, $drc_count route violations, route $route_time s,\
+  stage [expr { [clock seconds] - $stage_start }] s wall time on $::env(NUM_CORES) threads"

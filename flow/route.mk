@@ -31,10 +31,11 @@ CTS_INPUTS = $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc $(call sett
   $(patsubst $(FLOW_ROOT)/%,%,$(SDC_FILE)) flow/cts.tcl flow/post_cts.tcl flow/clock_leaves.tcl flow/timing_summary.tcl
 GLOBAL_ROUTE_INPUTS = $(FLOW_STAMPS)/cts $(call settings,MIN_ROUTING_LAYER MAX_ROUTING_LAYER SKIP_INCREMENTAL_REPAIR ENABLE_RESISTANCE_AWARE GLOBAL_ROUTE_ARGS DONT_USE GRT_MAX_WIRE_LENGTH) \
   flow/pre_global_route.tcl flow/global_route.tcl flow/timing_summary.tcl
-# The first detailed route stops after its first pass: it gives the wires
-# that the ECO stage extracts and repairs on, and the ECO stage then routes
-# every signal net again in full. A complete first route cost 55 minutes
-# on 12 threads, and the ECO's route as much again.
+# The first detailed route stops after two passes (iterations 0 and 1): it
+# gives the wires that the ECO stage extracts and repairs on. The ECO stage
+# then routes only the nets that it changes, over the others' wires, and
+# its detailed route repairs the first route's remaining violations too.
+# A complete first route cost 55 minutes on 12 threads.
 DETAIL_ROUTE_END_ITERATION = 1
 DETAIL_ROUTE_INPUTS = $(FLOW_STAMPS)/global_route $(call settings,DETAIL_ROUTE_END_ITERATION)
 ECO_INPUTS = $(FLOW_STAMPS)/detail_route $(call settings,ECO_HOLD_MARGIN ENABLE_RESISTANCE_AWARE GLOBAL_ROUTE_ARGS DONT_USE) flow/eco.tcl flow/extract.tcl flow/clock_leaves.tcl flow/eco_clock.tcl flow/pre_global_route.tcl flow/timing_summary.tcl
@@ -54,8 +55,8 @@ detail_route: global_route
 	  DETAILED_ROUTE_END_ITERATION=$(DETAIL_ROUTE_END_ITERATION))
 
 # ECO on the routed database: repair on extracted parasitics, legalize
-# what changed, and route again in detail from the guides (flow/eco.tcl).
-# It writes 5_route.odb.
+# what changed, and route the changed nets globally and in detail
+# (flow/eco.tcl). It writes 5_route.odb.
 # Hold is repaired with a margin for the top level's flat timing, which
 # read hold inside a block some picoseconds worse than the block alone,
 # and for the ECO's own route: with 8 ps, the closing build of 8f84df9
