@@ -119,13 +119,13 @@ foreach gate $gates {
 }
 puts "Clock tree: [llength $gates] clock gates with $gated_sinks registers, $clones clones added, all ICGx3"
 
-# Build each clock's trunk from its pin towards its sinks
+# Build the fabric clock's trunk from its pin towards its sinks
 # The tree builder puts its root buffer at the sinks' centre and drives it
-# from the port over one unbuffered wire, 200 um long for core_clk. A trunk
-# of buffers every 60 um runs north from the south pin to the centre's
-# height, up the spine for core_clk, then turns towards the centre and
-# stops one step short of it. The tree builder branches from its end, the
-# net clock_root_PORT, which CTS_ARGS names.
+# from the port over one unbuffered wire. A trunk of buffers every 60 um
+# runs north from the south pin to the centre's height, then turns towards
+# the centre and stops one step short of it. The tree builder branches
+# from its end, the net clock_root_PORT. The core clock gets a trunk and
+# taps of its own (clock_trunk.tcl).
 set trunk_master [$db findMaster BUFx12_ASAP7_75t_L]
 set trunk_step [expr { 60 * $dbu }]
 proc clock_sink_centre { net } {
@@ -140,7 +140,7 @@ proc clock_sink_centre { net } {
   }
   return [list [expr { round($sum_x / $count) }] [expr { round($sum_y / $count) }]]
 }
-foreach port {core_clk ahb_hclk} {
+foreach port {ahb_hclk} {
   set bterm [$block findBTerm $port]
   set net [$bterm getNet]
   set pin_box [[lindex [$bterm getBPins] 0] getBBox]
@@ -191,4 +191,5 @@ foreach port {core_clk ahb_hclk} {
   }
   puts "Clock tree: clock_root_$port drives [expr { [llength [$driver_net getITerms]] - 1 }] sinks, $gate_loads of them clock gates"
 }
+source [file join [file dirname [info script]] clock_trunk.tcl]
 global_connect

@@ -4,15 +4,15 @@
 # The SRAM clock pins come off the clock net before the tree is built and
 # get branches of the register tree after it. The timing repair then runs
 # in post_cts.tcl on propagated clocks, with the SDC read again for the
-# tree's arrivals.
+# tree's arrivals. clock_trunk.tcl adds -clk_nets with the core clock's
+# tap nets to CTS_ARGS.
 export PRE_CTS_TCL = $(FLOW_DIR)/cts.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export LUMUT_SDC_FILE = $(SDC_FILE)
 CTS_BUFFER = BUFx12_ASAP7_75t_L
 export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 24 \
   -macro_clustering_size 16 -macro_clustering_max_diameter 24 \
-  -repair_clock_nets -buf_list $(CTS_BUFFER) -root_buf $(CTS_BUFFER) -apply_ndr none \
-  -clk_nets {clock_root_core_clk clock_root_ahb_hclk}
+  -repair_clock_nets -buf_list $(CTS_BUFFER) -root_buf $(CTS_BUFFER) -apply_ndr none
 
 # Routing
 # On global-route parasitics only slew, capacitance and wires longer than
@@ -28,7 +28,7 @@ export GRT_MAX_WIRE_LENGTH = 120
 
 CTS_SETTINGS = SKIP_CTS_REPAIR_TIMING HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN CTS_ARGS
 CTS_INPUTS = $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc $(call settings,$(CTS_SETTINGS)) \
-  $(patsubst $(FLOW_ROOT)/%,%,$(SDC_FILE)) flow/cts.tcl flow/post_cts.tcl flow/clock_leaves.tcl flow/timing_summary.tcl
+  $(patsubst $(FLOW_ROOT)/%,%,$(SDC_FILE)) flow/cts.tcl flow/clock_trunk.tcl flow/post_cts.tcl flow/clock_leaves.tcl flow/timing_summary.tcl
 GLOBAL_ROUTE_INPUTS = $(FLOW_STAMPS)/cts $(call settings,MIN_ROUTING_LAYER MAX_ROUTING_LAYER SKIP_INCREMENTAL_REPAIR ENABLE_RESISTANCE_AWARE GLOBAL_ROUTE_ARGS DONT_USE GRT_MAX_WIRE_LENGTH) \
   flow/pre_global_route.tcl flow/global_route.tcl flow/timing_summary.tcl
 # The first detailed route stops after its first pass: it gives the wires
