@@ -34,8 +34,9 @@ so it is a leaf of its tap's tree and needs no tree of its own. The SRAM clock p
 step in ``post_cts.tcl`` run unchanged. The trunk nets drive buffers, so they get the double-spacing rule there.
 
 Two limits shaped the taps. In a first trial with 21 taps, one tap served the whole east column (146 sinks over
-270 um, with 1,529 registers behind its gate copies). Those registers arrived at 540.0 ps on average at SS, against
-423 to 511 ps on the other taps, and since they are 16% of the registers they set the padding target. That trial
+270 um, with 1,529 registers behind its gate copies). In a run of the tree builder alone on that trunk, those
+registers arrived at 540.0 ps on average at SS, against 416 to 511 ps for the other taps' registers, and since they
+are 16% of the registers they set the padding target. That trial
 ended at 488.7 ps mean, 58.9 ps spread, 2,164 hold buffers and -39.44 ps of setup at SS. With taps of 21 to 40 sinks
 the tree builder aborted in its sink clustering (``SinkClustering::findBestMatching``) on a tap of 25 sinks.
 
@@ -45,10 +46,12 @@ A double-width rule for the trunk was not applied. The kit's width tables allow 
 Results
 -------
 
-Both columns were measured at the tree stage on placement parasitics with clock wires estimated on M5, on the
-c3 ``4_cts.odb`` and on this build's, each loaded in a fresh session with the constraints read for a built tree.
-This build is ``make cts NUM_CORES=4`` on the c3 placement (894 s). The insertion figures are the register clock
-pins of core_clk at SS.
+This build is ``make cts NUM_CORES=4`` on a copy of the c3 build (894 s). The stage stamps of the copy hold the
+absolute path of the stage before, so those of the floorplan, global placement and placement were written again
+for the new folder to keep the c3 placement. All figures are on placement parasitics with clock wires estimated on
+M5. The rows after the tree builder and the buffer counts come from the stage logs. The other rows come from the c3
+``4_cts.odb`` and this build's, each loaded in a fresh session with the constraints read for a built tree. The
+insertion figures are the register clock pins of core_clk.
 
 .. list-table::
    :header-rows: 1
@@ -102,7 +105,9 @@ pins of core_clk at SS.
      - +7.9, -29.8
      - +33.7, +54.7
 
-The OCV estimate is 5% of the launch and capture clock paths without their derates, less the CRPR credit. The tree
+The OCV estimate is 5% of the launch and capture clock paths without their derates, less the CRPR credit. The
+clock paths of these worst paths still pass 12 to 17 cells in both builds, since the spine taps' delay buffers and
+the leaf padding take the place of the builder's levels, so the gain is in delay and not in depth. The tree
 stage's own log reads +7.97 ps of hold at FF for c3, the fresh session -2.94 ps. The tree builder now puts 2 or 3
 buffers on each path below a tap, against 6 to 9 below the c3 trunk.
 
@@ -126,10 +131,43 @@ The two pins over the slew limit are the reset synchronizer's flops at (173, 3) 
 free column. They joined the spine tap, and the tree builder put them on a leaf 88 um away (67.3 ps at TT). The c3
 tree had one pin over the limit (``u_regs.u_request_sync.meta``, 124.2 ps).
 
+Global route
+------------
+
+``make global_route NUM_CORES=3`` routed this tree in 2,078 s with no overflow, after 4 extra passes against 6 for
+c3::
+
+  M5             3243318        613733           18.92%             0 /  0 /  0
+  M6             3463288        267021            7.71%             0 /  0 /  0
+  Total         13956049       2237458           16.03%             0 /  0 /  0
+  [INFO GRT-0018] Total wirelength: 1383073 um
+
+The stage's figures on global-route parasitics after its slew, capacitance and long-wire repair (c3 from its own
+stage log):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global-route stage
+     - c3
+     - Trunk and taps
+   * - Wire length (um)
+     - 1,385,117
+     - 1,383,073
+   * - Cells added by the stage's repair
+     - 1,555
+     - 1,547
+   * - Setup WNS and TNS at SS (ps)
+     - -38.76, -626.56
+     - -28.80, -334.41
+   * - Hold WNS and TNS at FF (ps)
+     - -17.45, -370.44
+     - -15.94, -257.47
+
 Not checked
 -----------
 
-The figures come from placement parasitics and the SRAMs' typical-only Liberty. The global route of this tree was
-started (``make global_route NUM_CORES=3``); its result is in the section below if it finished. No detailed route,
-ECO or ``signoff run`` was made on this tree, so the hold-buffer total after the ECO, the routed clock-pin slew and
-port skew are unknown. The wide-wire trunk and the reset synchronizer's slew were not fixed.
+The figures come from placement and global-route parasitics and the SRAMs' typical-only Liberty. No detailed
+route, ECO or ``signoff run`` was made on this tree, so the hold-buffer total after the ECO, the routed clock-pin
+slew and the port skew are unknown. The trunk was not routed on wide wires, and the reset synchronizer's slew was
+not fixed.
