@@ -378,7 +378,11 @@ puts "Clock tree: $index SRAM clock pins hung on the tree with $sram_buffers buf
 # slew at TT against the limit of 60. A register farther than 60 um from
 # its branch driver, the longest wire that the chains above leave to one
 # buffer, moves to the nearest leaf net of the same clock within 30 um
-# whose path to the clock port runs through buffers only.
+# whose path to the clock port runs through buffers only. A register with
+# no such leaf gets a BUFx4 beside it as a leaf of its own: in the third
+# closing build u_regs.u_request_sync.meta stayed 74.4 um from the BUFx16f
+# that drives four leaf buffers, and sign-off read 60.8 ps at its clock pin
+# at TT.
 proc clock_net_loads { net } {
   set driver ""
   set buffers {}
@@ -443,7 +447,20 @@ proc rehang_stray_registers { block max_wire reach } {
     }
     set name [[$iterm getInst] getName]
     if { $best eq "" } {
-      puts [format "Clock tree: %s stays %.1f um from its branch driver, no leaf within %.0f um" $name $distance $reach]
+      set leaf_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+      set leaf_name "clock_stray_leaf_$::stray_leaves"
+      set buffer [odb::dbInst_create $block $leaf_master $leaf_name]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm A] connect [$iterm getNet]
+      set leaf_net [odb::dbNet_create $block "${leaf_name}_net"]
+      $leaf_net setSigType CLOCK
+      [$buffer findITerm Y] connect $leaf_net
+      $iterm disconnect
+      $iterm connect $leaf_net
+      incr ::stray_leaves
+      puts [format "Clock tree: %s is %.1f um from its branch driver and no leaf lies within %.0f um, so it gets leaf %s" \
+        $name $distance $reach $leaf_name]
       continue
     }
     set from [[$iterm getNet] getName]
@@ -455,7 +472,8 @@ proc rehang_stray_registers { block max_wire reach } {
   }
   return $moved
 }
-puts "Clock tree: [rehang_stray_registers $block 60.0 30.0] registers moved from branch nets to leaves"
+set ::stray_leaves 0
+puts "Clock tree: [rehang_stray_registers $block 60.0 30.0] registers moved from branch nets to leaves, $::stray_leaves given leaves of their own"
 global_connect
 
 # Legalize the new clock buffers before judging the tree
@@ -477,8 +495,14 @@ report_clock_skew -hold -scenes fast -digits 1
 # Reorder each scan chain by clock leaf
 # Neighbours in a chain that hang on different leaves see the skew between
 # them on the shift path, which hold repair would pay for. Each chain keeps
-# its flops, so it stays in one domain and keeps its length, and the flops
-# of one leaf follow each other in the order of their first stitch.
+# its flops, so it stays in one domain and keeps its length. The leaves
+# follow each other in the order in which the first stitch reached them,
+# and the flops of one leaf follow a nearest-neighbour walk. Ranking the
+# leaves by the mean position of their flops instead put a leaf that the
+# stitch met on its way up and on its way down in the middle of the chain:
+# in the third closing build that took the stitch distance from 27,787 to
+# 95,967 um and left 392 stitches over 60 um, among them the
+# 98 um net into u_book.u_event_queue.entries[986] SI, 335 ps at SS.
 proc clock_leaf { inst } {
   set net [[$inst findITerm CLK] getNet]
   foreach iterm [$net getITerms] {
@@ -538,6 +562,46 @@ proc scan_trace { block port } {
     set net [[$next findITerm QN] getNet]
   }
 }
+
+# Buffer a long stitch from a flop's QN towards an SI pin
+# SDFH has only QN, an x1 output. The global route's estimate read 245 ps
+# at SS on the 98 um stitch that extraction put at 335 ps, with 40% more
+# wire capacitance from its M5 neighbours, so repair_design with a 10%
+# margin passed it. A stitch longer than scan_hop_limit gets a BUFx4 at
+# the QN pin, and one more every scan_hop_step of its length. Hold repair
+# runs after this and sees the buffers.
+set ::scan_hop_limit 45.0
+set ::scan_hop_step 80.0
+set ::scan_hop_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set ::scan_long_hops 0
+set ::scan_hop_buffers 0
+set ::scan_longest_hop 0.0
+proc buffer_scan_hop { block qn net si } {
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [$qn getAvgXY] found from_x from_y
+  lassign [$si getAvgXY] found to_x to_y
+  set hop [expr { double(abs($to_x - $from_x) + abs($to_y - $from_y)) / $dbu }]
+  set ::scan_longest_hop [expr { max($::scan_longest_hop, $hop) }]
+  if { $hop <= $::scan_hop_limit } {
+    return $net
+  }
+  set count [expr { max(1, int(ceil($hop / $::scan_hop_step))) }]
+  for { set i 0 } { $i < $count } { incr i } {
+    set name "scan_hop_buffer_${::scan_hop_buffers}"
+    set buffer [odb::dbInst_create $block $::scan_hop_master $name]
+    set x [expr { round($from_x + ($to_x - $from_x) * double($i) / $count) }]
+    set y [expr { round($from_y + ($to_y - $from_y) * double($i) / $count) }]
+    $buffer setLocation [expr { $x - [$::scan_hop_master getWidth] / 2 }] $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block "${name}_net"]
+    [$buffer findITerm Y] connect $net
+    incr ::scan_hop_buffers
+  }
+  incr ::scan_long_hops
+  return $net
+}
+
 set chain_file $::env(RESULTS_DIR)/scan_chains_cts.tsv
 set listing [open $chain_file w]
 puts $listing "chain\tposition\tinstance\tclock"
@@ -556,33 +620,45 @@ for { set chain 0 } { [$block findBTerm "scan_in\[$chain\]"] ne "NULL" } { incr 
   }
   set clock [lindex $entries 0 2]
 
-  # Order the leaves by the mean position of their flops
-  set leaf_positions {}
+  # Group the flops by leaf in the order of the first stitch
+  set leaf_flops {}
   set previous ""
-  foreach inst $insts entry $entries {
+  foreach inst $insts {
     set leaf [clock_leaf $inst]
-    dict lappend leaf_positions $leaf [lindex $entry 0]
+    dict lappend leaf_flops $leaf $inst
     if { $previous ne "" && $leaf ne $previous } {
       incr boundaries_before
     }
     set previous $leaf
   }
-  set leaf_order {}
-  dict for {leaf positions} $leaf_positions {
-    lappend leaf_order [list [expr { double([tcl::mathop::+ {*}$positions]) / [llength $positions] }] $leaf]
+  incr boundaries_after [expr { [dict size $leaf_flops] - 1 }]
+
+  # Walk each leaf from the flop nearest the last one taken
+  set order {}
+  lassign [[[lindex $insts 0] findITerm SI] getAvgXY] found here_x here_y
+  dict for {leaf members} $leaf_flops {
+    set left {}
+    foreach inst $members {
+      lassign [[$inst findITerm SI] getAvgXY] found x y
+      lappend left [list $inst $x $y]
+    }
+    while { [llength $left] } {
+      set best 0
+      set best_distance ""
+      set index 0
+      foreach item $left {
+        set distance [expr { abs([lindex $item 1] - $here_x) + abs([lindex $item 2] - $here_y) }]
+        if { $best_distance eq "" || $distance < $best_distance } {
+          set best $index
+          set best_distance $distance
+        }
+        incr index
+      }
+      lassign [lindex $left $best] inst here_x here_y
+      lappend order $inst
+      set left [lreplace $left $best $best]
+    }
   }
-  set rank {}
-  set index 0
-  foreach item [lsort -real -index 0 $leaf_order] {
-    dict set rank [lindex $item 1] $index
-    incr index
-  }
-  set keyed {}
-  foreach inst $insts entry $entries {
-    lappend keyed [list [dict get $rank [clock_leaf $inst]] [lindex $entry 0] $inst]
-  }
-  set order [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $item 2 }]
-  incr boundaries_after [expr { [llength $leaf_order] - 1 }]
 
   # Stitch again from the scan input's net, and end on the scan-out buffer
   set head_net [[lindex $insts 0 ] findITerm SI]
@@ -599,23 +675,34 @@ for { set chain 0 } { [$block findBTerm "scan_in\[$chain\]"] ne "NULL" } { incr 
   }
   set out_buffer [lindex $tail_loads 0]
   set previous $chain_input
+  set previous_inst ""
   set position 0
   foreach inst $order {
     set si [$inst findITerm SI]
     $si disconnect
+    if { $previous_inst ne "" } {
+      set previous [buffer_scan_hop $block [$previous_inst findITerm QN] $previous $si]
+    }
     $si connect $previous
     set previous [[$inst findITerm QN] getNet]
+    set previous_inst $inst
     puts $listing "$chain\t$position\t[$inst getName]\t$clock"
     incr position
   }
+
+  # Move the scan-out buffer to the new last flop
   $out_buffer disconnect
   $out_buffer connect $previous
+  [$out_buffer getInst] setLocation {*}[$previous_inst getLocation]
+  [$out_buffer getInst] setPlacementStatus PLACED
 }
 close $listing
 if { $chain < 2 } {
   utl::error FLW 48 "Found $chain scan chains."
 }
 puts "Scan: chains reordered by clock leaf, $boundaries_before leaf changes between neighbours before, $boundaries_after after"
+puts [format "Scan: %d stitches over %.0f um got %d buffers, longest stitch %.1f um" \
+  $::scan_long_hops $::scan_hop_limit $::scan_hop_buffers $::scan_longest_hop]
 estimate_parasitics -placement
 
 # Let hold repair use the delay cells
