@@ -44,6 +44,9 @@ tree use ideal clocks, so hold is not yet repaired or judged there. Area is the 
   signoff/closing_run4     clean clone of 4ad4f10,      -24.9     -153     -2.2 FF (sign-off),  0         n/a    n/a
                            global route on from                           3,128 buffers
                            a6a70b0, --only timing
+  route/stitch_leaf_slew   clock tree and global        -39.2     -678     -8.9 SS, -19.6 FF,   0 (GR)    n/a    n/a
+                           route on from the third                        2,830 buffers
+                           closing build, stitch order
   =======================  ==========================  ========  =======  ===================  ========  =====  ==========
 
 Records:
@@ -86,3 +89,6 @@ Records:
   (``make bank-stages``).
 - ``signoff/closing_run4.rst``: the third closing build of 25 December, with the rebuilt return tree, stage by
   stage, and the timing and electrical checks of the sign-off command on its final database.
+- ``route/stitch_leaf_slew.rst``: the long scan stitch and the synchronizer's clock pin that sign-off of the third
+  closing build flagged, mended at the clock tree and the global route, and why the event queue spreads along the
+  east edge, with a trial of a tighter fence.
