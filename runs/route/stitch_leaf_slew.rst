@@ -140,7 +140,11 @@ port nets, whose output budget is the tight side of the queue, so the fence was 
 Not done
 --------
 
-- The QN nets with a far functional load were not mended in this run.
+- The QN nets with a far functional load were not mended. A trial in ``flow/global_route.tcl`` put a BUFx4 at every
+  SDFH QN pin whose net spans more than 60 um (230 nets) after ``global_route -start_incremental``; the following
+  ``repair_design`` stopped with EST-0104 (inconsistent parasitics state), with and without a new
+  ``estimate_parasitics -global_routing`` ahead of it, so the trial was dropped. Such buffers belong at the tree
+  stage, next to the stitch buffers, where no incremental route is open.
 - No detailed route, ECO or sign-off ran on these changes, so the extracted slews are not known. The estimate read
   27% under extraction on the entries[986] stitch; SI pins above about 250 ps on the estimate remain at risk.
 - The tightened fence was judged at global placement only, not through the tree or the route.
