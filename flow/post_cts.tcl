@@ -458,6 +458,9 @@ proc rehang_stray_registers { block max_wire reach } {
 puts "Clock tree: [rehang_stray_registers $block 60.0 30.0] registers moved from branch nets to leaves"
 global_connect
 
+# Launch the write copies later than their macros
+source [file join [file dirname [info script]] copy_clock.tcl]
+
 # Legalize the new clock buffers before judging the tree
 detailed_placement
 estimate_parasitics -placement
