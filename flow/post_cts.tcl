@@ -476,6 +476,9 @@ set ::stray_leaves 0
 puts "Clock tree: [rehang_stray_registers $block 60.0 30.0] registers moved from branch nets to leaves, $::stray_leaves given leaves of their own"
 global_connect
 
+# Launch the write copies later than their macros
+source [file join [file dirname [info script]] copy_clock.tcl]
+
 # Legalize the new clock buffers before judging the tree
 detailed_placement
 estimate_parasitics -placement
