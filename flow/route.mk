@@ -32,12 +32,11 @@ CTS_INPUTS = $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc $(call sett
   flow/timing_summary.tcl
 GLOBAL_ROUTE_INPUTS = $(FLOW_STAMPS)/cts $(call settings,MIN_ROUTING_LAYER MAX_ROUTING_LAYER SKIP_INCREMENTAL_REPAIR ENABLE_RESISTANCE_AWARE GLOBAL_ROUTE_ARGS DONT_USE GRT_MAX_WIRE_LENGTH) \
   flow/pre_global_route.tcl flow/global_route.tcl flow/timing_summary.tcl
-# The first detailed route stops after two passes (iterations 0 and 1): it
-# gives the wires that the ECO stage extracts and repairs on. The ECO stage
-# then routes only the nets that it changes, over the others' wires, and
-# its detailed route repairs the first route's remaining violations too.
-# A complete first route cost 55 minutes on 12 threads.
-DETAIL_ROUTE_END_ITERATION = 1
+# The first detailed route runs to the end, so that the ECO stage routes
+# only the nets that it changes over clean wires. Stopped after two passes,
+# it left 3,154 violations, and each of the ECO route's passes over the
+# whole block then took 31 minutes on 4 threads (runs/route/eco_incremental.rst).
+DETAIL_ROUTE_END_ITERATION = 64
 DETAIL_ROUTE_INPUTS = $(FLOW_STAMPS)/global_route $(call settings,DETAIL_ROUTE_END_ITERATION)
 ECO_INPUTS = $(FLOW_STAMPS)/detail_route $(call settings,ECO_HOLD_MARGIN ENABLE_RESISTANCE_AWARE GLOBAL_ROUTE_ARGS DONT_USE) flow/eco.tcl flow/extract.tcl flow/clock_leaves.tcl flow/eco_clock.tcl flow/pre_global_route.tcl flow/timing_summary.tcl
 FINAL_INPUTS = $(FLOW_STAMPS)/eco flow/final_report.tcl
