@@ -6,7 +6,9 @@ finding below was shown with a concrete failing case, and the plan was then fixe
 review. R11 to R13 are further cases in the reset and layout plans, R14 comes from the change of the bank count after
 the first synthesis, and R15 from the check of clock-gate enables on the routed block. R16 to R19 come from the
 closing builds of release 1.0's successors and from a fresh review of sections Channels, Budgets and Return stage of
-the specification, made before the return tree was rebuilt. They are recorded in the same form.
+the specification, made before the return tree was rebuilt. R20 to R27 come from the third closing build and from
+a second fresh review of sections Channels and Return stage, made before the reductions were rebuilt. They are
+recorded in the same form.
 
 .. list-table::
    :header-rows: 1
@@ -220,3 +222,48 @@ the specification, made before the return tree was rebuilt. They are recorded in
        channel A's crossing is about 100 um longer than channel B's. It also predicted that toggle coverage of the
        tree would fall below the limit; the coverage check passed.
      - ``make bank-stages`` and the return-stage table of the specification on the trial build's global route.
+   * - R23
+     - The ECO repaired on extracted parasitics and then routed every signal net again, so its own estimate
+       (+1.0 ps setup at SS) and the extracted figure after its route (-24.9 ps) differed by about 26 ps, and the
+       stage took 3,153 s.
+     - medium
+     - The ECO opens an incremental global route before its edits, takes the wires off only the nets whose pins
+       changed or moved, and routes those over the other nets' wires. The first detailed route runs to the end,
+       since a first route stopped after two passes left 3,154 violations for the ECO's route to visit the whole
+       block for. The stage log prints its estimate beside the extraction after its route.
+     - ``runs/route/eco_incremental.rst``, and the routed trial's ECO log (``runs/route/routed_trial.rst``).
+   * - R24
+     - A write copy beside its macros reaches their ``wd_in`` pins over little wire, so hold repair paid the macros'
+       hold at FF bit by bit: 266 of 2,333 hold buffers after the tree went to the copies, and hold still missed by
+       2.2 ps at FF.
+     - medium
+     - Each copy gate's clock leaves get BUFx2 pads until their ``wd_in`` hold reaches 25 ps, as far as their
+       ``wd_in`` setup keeps 40 ps at SS and their D pins and enable keep the 10 ps repair margin. This is skew
+       within the tree, timed at every corner, not an exception.
+     - ``runs/route/copy_clock.rst``, and hold at FF with the hold-buffer count in the routed trial.
+   * - R25
+     - The chain reorder after the tree put a clock leaf that a chain met twice in the middle of the chain, which
+       left a 98 um stitch from an x1 QN (335 ps at SS after extraction, 245 ps on the global route's estimate). A
+       synchronizer flop hung 74 um from a BUFx16f branch driver (60.8 ps of clock slew at TT).
+     - medium
+     - Leaves follow the order in which the stitch first reached them, stitches longer than 45 um get a BUFx4 at
+       the QN pin before hold repair, and a register far from every leaf gets a BUFx4 of its own. Scan-input pins on
+       QN nets whose functional load is far away remain near the limit on the estimate.
+     - ``runs/route/stitch_leaf_slew.rst``, the electrical and clocks checks of the routed trial.
+   * - R26
+     - The tree builder placed seven levels of BUFx12 below a trunk of about 150 ps from the south clock pin, and
+       padded 2,256 buffers: 520.8 ps mean insertion and 99.6 ps spread at SS against the aim of 350 and 50.
+     - medium
+     - A trunk and 24 taps built by script (``flow/clock_trunk.tcl``), each tap's branch started within 23 ps of
+       the latest, and the tree builder builds only below the taps. The spread falls to 44.1 ps, the mean only to
+       459.8 ps, because the wire from the south pin to the farthest registers alone takes about 375 ps on the M5
+       estimate. The aim for the mean stays missed.
+     - ``runs/route/clock_trunk.rst``, and the clock-tree stage log of the routed trial.
+   * - R27
+     - The slow timing model of the hand-off differed from the netlist by 7.64 ps at ``evt_data[191]``: the loads of
+       the written tables, printed in single precision, never matched the measured loads, so eight outputs kept
+       the writer's tables without the port wire.
+     - low
+     - Loads are matched to six significant digits, and an output without a measurement at every load of its
+       tables stops the model.
+     - ``runs/signoff/handoff_model.rst``; ``make signoff-handoff`` with a damaged measurement that must fail.
