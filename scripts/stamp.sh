@@ -8,7 +8,8 @@ if [ $# -eq 0 ]; then
   exit 2
 fi
 
-# List each input with the hash of its content
+# List each input with the hash of its content, by its path below the
+# checkout, so that a copied work folder keeps its stamps
 listing=""
 while [ $# -gt 0 ]; do
   case "$1" in
@@ -22,7 +23,7 @@ while [ $# -gt 0 ]; do
         echo "stamp.sh: missing input $1" >&2
         exit 1
       fi
-      listing="${listing}file $1 $(sha256sum < "$1" | cut -d' ' -f1)
+      listing="${listing}file ${1#"$PWD"/} $(sha256sum < "$1" | cut -d' ' -f1)
 "
       shift
       ;;
