@@ -599,9 +599,24 @@ Hold
 
 At the fast corner the macro inputs need about 63 ps of hold, against about 28 ps of flop clock-to-output. About
 1,500 hold buffers were expected, placed at the roots of the broadcast nets to the banks. With a copy of the write
-register in each shared channel, each copy's outputs need their own hold buffers, since the wire to the macros is
-short. The third closing build of 25 December placed 2,333 hold buffers after the tree and 795 in the ECO, 3,128
+register in each shared channel, each copy's outputs would need their own hold buffers, since the wire to the macros
+is short. The third closing build of 25 December placed 2,333 hold buffers after the tree and 795 in the ECO, 3,128
 in all.
+
+The copies are therefore launched later than their macros' clock. The clock-tree stage puts BUFx2 pads in front
+of each leaf of the copy gates until the leaf's worst ``wd_in`` hold reaches 25 ps at FF, as far as the leaf keeps
+40 ps of ``wd_in`` setup at SS and 10 ps of hold on its D pins and enable. The same delay gives the path from the
+update unit into the copies more time, so that path has its own budget below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget at SS
+   * - Update unit into a write copy, the copy's clock late by its pads
+     - The stage period, with the pads' delay added to the capture clock
+   * - Write copy to its macros' ``wd_in``
+     - The stage period less the pads' delay, at least 40 ps of slack at the clock-tree stage
 
 Verification
 ------------

@@ -36,6 +36,9 @@ GLOBAL_ROUTE_INPUTS = $(FLOW_STAMPS)/cts $(call settings,MIN_ROUTING_LAYER MAX_R
 # only the nets that it changes over clean wires. Stopped after two passes,
 # it left 3,154 violations, and each of the ECO route's passes over the
 # whole block then took 31 minutes on 4 threads (runs/route/eco_incremental.rst).
+# Run to the end, the first route of the routed trial of 26 December took
+# 106 minutes on 12 threads, about 45 of them in its last two iterations on
+# 25 violations, which ran on one thread (runs/route/routed_trial.rst).
 DETAIL_ROUTE_END_ITERATION = 64
 DETAIL_ROUTE_INPUTS = $(FLOW_STAMPS)/global_route $(call settings,DETAIL_ROUTE_END_ITERATION)
 ECO_INPUTS = $(FLOW_STAMPS)/detail_route $(call settings,ECO_HOLD_MARGIN ENABLE_RESISTANCE_AWARE GLOBAL_ROUTE_ARGS DONT_USE) flow/eco.tcl flow/extract.tcl flow/clock_leaves.tcl flow/eco_clock.tcl flow/pre_global_route.tcl flow/timing_summary.tcl

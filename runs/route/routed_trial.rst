@@ -1,0 +1,85 @@
+Routed trial of 26 December: sized return tree, clock trunk, copy clock delay, stitches and a complete first route
+==================================================================================================================
+
+Run
+---
+
+A worktree with the content of commit 2d9d7e2 (the return tree of f0fda9e, the clock trunk, the write copies'
+clock delay, the stitch and far-leaf mends, the incremental ECO route and a first detailed route run to the end),
+and ``make signoff NUM_CORES=12 SIGNOFF_ARGS="-j 8"`` at 00:58 UTC. Synthesis to detailed placement had run before
+in the same folder on the same RTL and placement scripts (f0fda9e), and their stamps kept them. A CI dry run ran
+beside it on 8 threads during the clock-tree and global-route stages. The record was written while the ECO stage's
+route was still running; what came after is listed at the end as not reached.
+
+Stage by stage
+--------------
+
+Figures from the stage logs (slow corner SS, fast corner FF, on each stage's own parasitics). The third closing build
+(run record "Closing build of 25 December, third: the return tree along the floorplan") is beside them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - This trial
+     - Third closing build
+   * - Global placement
+     - 5,120 select gates at their read pins, 159 placer buffers ahead of them removed, 160 select registers in the
+       middle of their slices, 256 joins beside their match registers
+     - 5,120 select gates, 138 buffers removed
+   * - Detailed placement, ideal clocks
+     - setup -2.05 ps (TNS -4.52)
+     - setup -1.30 ps (TNS -1.52)
+   * - Clock tree, 1,017 s
+     - 24 taps, 1,527 pad buffers, 62 copy pads on 32 leaves, 61 stitches buffered (93 BUFx4); insertion 490.3 ps,
+       spread 96.3 ps at SS; 2,509 hold buffers; setup -2.13 ps, hold +9.66 ps at FF
+     - 2,256 pad buffers; insertion 520.8 ps, spread 99.6 ps; 2,333 hold buffers; setup -29.8 ps
+   * - Global route, 1,233 s
+     - no overflow, 1,300,706 um, 653 repair cells; setup -16.45 ps (TNS -251.7), hold -12.12 ps at FF
+       (TNS -122.3)
+     - no overflow, 1,385,117 um; setup -38.76 ps (TNS -626.6), hold -17.45 ps at FF
+   * - Detailed route, 6,344 s
+     - run to the end: 19,992 violations after iteration 0, 2,678, 1,910, 224, 25, then 0 after iterations 5 and
+       6, which ran on one thread for about 45 minutes
+     - stopped after iteration 1 (3,154 violations left to the ECO)
+   * - ECO, extraction before repair
+     - setup -36.77 ps (TNS -119.9), hold -44.77 ps at SS and -34.32 ps at FF
+     - setup -24.9 ps after its full re-route
+   * - ECO, its estimate before its route
+     - setup +0.55 ps, hold +29.53 ps at SS and +12.00 ps at FF; 761 hold buffers, 787 cells changed, 773 nets
+       unwired, 786 new
+     - setup +1.0 ps, hold +12.0 ps at FF; 795 hold buffers; every signal net routed again
+
+The worst setup at the global route is no longer on the return stage. It is the modify stage into the event register
+(``u_book.write_data[7]`` to ``u_book.event_data[37]``) and the event ports (``evt_data[73]``, -13.9 ps).
+
+Return and write stages
+-----------------------
+
+``make bank-stages BANK_STAGES_SOURCE=grt`` on the trial's global route, in ps at SS (least of the 20 banks):
+
+=======  ================  =====================================
+Stage    This trial        Third closing build, its global route
+=======  ================  =====================================
+Return   +121.6 (bank 4)   +8.0 (bank 19)
+Write    +7.4 (bank 3)     -30.6 (bank 7)
+=======  ================  =====================================
+
+The third closing build's figures are from ``make bank-stages`` on its global route, as timed for the run record
+"Clock delay of the write copies". The longest read-pin net is 4.3 um. Before the clock trunk and the copy delay, the same RTL on the old tree read
++95.1 ps of return slack at its global route.
+
+Hold buffers
+------------
+
+The clock-tree stage placed 2,509 hold buffers (2,849 with the same RTL on the old tree and without the copy delay,
+2,333 in the third closing build) and the ECO 761, 3,270 in all against the project's target of fewer than 3,000.
+The eight select copies of each bank and the buffered stitches take part of the gain of the copy delay.
+
+Not reached
+-----------
+
+The ECO stage's incremental route, its extraction after the route (the ECO's estimate beside the extracted figure),
+the final stage, the hand-off views, the sign-off run and review case R13 had not finished when this record was
+written, so setup and hold on the routed trial with R13's wires are not confirmed. The first detailed route run to
+the end costs about 106 minutes, against 27 for two iterations, which the release build's time must allow for.
