@@ -594,6 +594,11 @@ of c120a87. The gates that ABC chose for the reductions are single-strength, and
 match register, so the reduction takes more than twice its budget. The worst path of the stage at sign-off starts
 at the select register of bank 15 instead, and misses by 24.9 ps through the same reduction gates.
 
+The reductions are now the inverting kit cells of section Channels. On the global route of the routed trial of 26
+December (run record ``runs/route/routed_trial.rst``) the stage has +121.6 ps at the least (bank 4), against +8.0 ps
+on the third closing build's global route. The routed column above stays that of the third closing build until a
+sign-off run of the new tree.
+
 Hold
 ~~~~
 

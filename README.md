@@ -187,19 +187,28 @@ Closed:
 
 Open:
 
-- Setup at SS, -24.9 ps (24 endpoints) in the third closing build, on the return stage's channel reductions: an
-  OR5x1 of 163.4 ps into the crossing wire and the final OR3x1, single-strength gates that the ECO did not size. The
-  macro's read pins now drive at most 4.1 um to their select gates (250.6 um before).
-- Hold at FF, -2.2 ps on two write-copy paths, and 3,128 hold buffers against fewer than 3,000: the cost of a copy
-  of the write register beside its macros (review case R17).
-- One slew pin at SS (335 ps) and one clock pin at 60.8 ps at TT.
-- The `rtl` check of the sign-off command fails on the third closing build's netlist (register matching after the
-  RTL changes); not yet traced.
+- Setup at SS, -24.9 ps (24 endpoints) in the third closing build, on the return stage's channel reductions. The
+  reductions are now inverting kit cells with a NOR2x2 onto each crossing, joins beside the match registers and
+  eight select copies a bank (review case R22). In the routed trial of 26 December (`runs/route/routed_trial.rst`)
+  the return stage has +121.6 ps at the least on the global route, setup reads -16.45 ps there on the modify stage,
+  and the ECO's estimate is +0.55 ps; the trial did not reach sign-off.
+- Hold at FF, -2.2 ps in the third closing build, and hold buffers over the target of fewer than 3,000 (3,270 in
+  the routed trial, with the write copies' clock delayed against their macros, review case R24).
+- One slew pin at SS (335 ps) and one clock pin at 60.8 ps at TT in the third closing build. The stitches and the
+  far clock leaf are mended at the clock-tree stage (review case R25); on the global route's estimates both pins are
+  far under their limits, and extraction has not judged them yet.
+- The `rtl` check of the sign-off command failed on the third closing build's netlist. The cause was registers that
+  synthesis merged under one of two names (review case R21); on the synthesized netlist of the current RTL
+  `signoff run --only rtl` passes.
 - The hand-off timing model at SS differed from the netlist by 7.64 ps on `evt_data[191]` (tolerance 5 ps) in the
   third closing build, from a load-matching fault of the model writer; with it fixed, the views of that build's
   database are 1.16 ps apart and `make signoff-handoff` passes (`runs/signoff/handoff_model.rst`).
-- The clock tree: 520.8 ps mean insertion and 99.6 ps spread at SS after repair (flow estimate) against 350 and
-  50 ps; its OCV cost on a bank path is about 15 ps more than planned (`runs/route/return_tree.rst`).
+- The clock tree: the aim of 350 ps mean insertion is missed. The trunk built by script (`runs/route/clock_trunk.rst`)
+  gives 459.8 ps and a spread of 44.1 ps on the third closing build's placement, and 490.3 ps with a spread of
+  96.3 ps in the routed trial, where the write copies' delayed leaves are the latest; the wire from the south clock
+  pin to the farthest registers alone takes about 375 ps.
+- The release build: the first detailed route now runs to the end (106 minutes in the routed trial), so a clean
+  `make signoff` is expected to take about four and a half hours.
 - Review case R13: the reserved-track wires cost 18.4 ps of setup at SS in the third closing build (123.0 ps in the
   second, with signal wire on M7); the check fails while the block misses without the wires
   (`runs/signoff/r13_coupling.txt`).
