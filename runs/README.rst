@@ -92,3 +92,13 @@ Records:
 - ``route/stitch_leaf_slew.rst``: the long scan stitch and the synchronizer's clock pin that sign-off of the third
   closing build flagged, mended at the clock tree and the global route, and why the event queue spreads along the
   east edge, with a trial of a tighter fence.
+- ``route/clock_trunk.rst``: the core clock's trunk and taps built by script, with the tree builder below the taps,
+  judged at the clock tree and the global route on the third closing build's placement.
+- ``route/copy_clock.rst``: the write copies' clock leaves delayed against their macros, and the hold buffers that
+  this saves at the clock-tree stage.
+- ``route/eco_incremental.rst``: the ECO's incremental route of only its changed nets, tried over a first route
+  stopped after two iterations.
+- ``signoff/handoff_model.rst``: the slow timing model's load matching, before and after.
+- ``signoff/check_schedule.rst``: the checks after the flow side by side within ``NUM_CORES``, and the stage times.
+- ``route/routed_trial.rst``: the routed trial of 26 December with the rebuilt reductions, the clock trunk, the copy
+  delay, the stitch mends and a complete first route, to the ECO.
