@@ -8,8 +8,8 @@ A worktree with the content of commit 2d9d7e2 (the return tree of f0fda9e, the c
 clock delay, the stitch and far-leaf mends, the incremental ECO route and a first detailed route run to the end),
 and ``make signoff NUM_CORES=12 SIGNOFF_ARGS="-j 8"`` at 00:58 UTC. Synthesis to detailed placement had run before
 in the same folder on the same RTL and placement scripts (f0fda9e), and their stamps kept them. A CI dry run ran
-beside it on 8 threads during the clock-tree and global-route stages. The record was written while the ECO stage's
-route was still running; what came after is listed at the end as not reached.
+beside it on 8 threads during the clock-tree and global-route stages. The record was written while the final stage was
+running; what came after is listed at the end as not reached.
 
 Stage by stage
 --------------
@@ -49,6 +49,10 @@ Figures from the stage logs (slow corner SS, fast corner FF, on each stage's own
      - setup +0.55 ps, hold +29.53 ps at SS and +12.00 ps at FF; 761 hold buffers, 787 cells changed, 773 nets
        unwired, 786 new
      - setup +1.0 ps, hold +12.0 ps at FF; 795 hold buffers; every signal net routed again
+   * - ECO, extraction after its route, 2,797 s
+     - setup +2.59 ps, hold +23.94 ps at SS and +1.83 ps at FF; 1,559 nets routed, 0 route violations (route
+       2,508 s, its last iterations again on one thread)
+     - setup -24.9 ps, hold -5.3 ps at FF after its full re-route; 3,153 s
 
 The worst setup at the global route is no longer on the return stage. It is the modify stage into the event register
 (``u_book.write_data[7]`` to ``u_book.event_data[37]``) and the event ports (``evt_data[73]``, -13.9 ps).
@@ -69,6 +73,24 @@ The third closing build's figures are from ``make bank-stages`` on its global ro
 "Clock delay of the write copies". The longest read-pin net is 4.3 um. Before the clock trunk and the copy delay, the same RTL on the old tree read
 +95.1 ps of return slack at its global route.
 
+ECO
+---
+
+The ECO now routes only the nets that it changes over the complete first route, and its estimate held through its
+route (the stage log, extracted with the flow's own rules):
+
+::
+
+  ECO result           estimate WNS   extracted WNS   estimate TNS   extracted TNS (ps)
+  ECO result: slow setup         0.55            2.59           0.00            0.00
+  ECO result: slow hold         29.53           23.94           0.00            0.00
+  ECO result: fast setup       204.98          205.20           0.00            0.00
+  ECO result: fast hold         12.00            1.83           0.00            0.00
+  ECO: 1559 nets routed, 0 route violations, route 2508 s, stage 2797 s wall time on 12 threads
+
+In the third closing build the ECO's +1.0 ps became -24.9 ps after it routed every signal net again. Hold at FF
+keeps 1.83 ps of its 12 ps margin, so the margin is used up by the route, not by the top level's flat timing.
+
 Hold buffers
 ------------
 
@@ -79,7 +101,7 @@ The eight select copies of each bank and the buffered stitches take part of the 
 Not reached
 -----------
 
-The ECO stage's incremental route, its extraction after the route (the ECO's estimate beside the extracted figure),
-the final stage, the hand-off views, the sign-off run and review case R13 had not finished when this record was
-written, so setup and hold on the routed trial with R13's wires are not confirmed. The first detailed route run to
+The final stage, the hand-off views, the sign-off run and review case R13 had not finished when this record was
+written, so setup, hold, slew and clock slew are judged here only by the flow's own extraction, and R13's wires are
+not counted. The first detailed route run to
 the end costs about 106 minutes, against 27 for two iterations, which the release build's time must allow for.

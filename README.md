@@ -190,10 +190,11 @@ Open:
 - Setup at SS, -24.9 ps (24 endpoints) in the third closing build, on the return stage's channel reductions. The
   reductions are now inverting kit cells with a NOR2x2 onto each crossing, joins beside the match registers and
   eight select copies a bank (review case R22). In the routed trial of 26 December (`runs/route/routed_trial.rst`)
-  the return stage has +121.6 ps at the least on the global route, setup reads -16.45 ps there on the modify stage,
-  and the ECO's estimate is +0.55 ps; the trial did not reach sign-off.
-- Hold at FF, -2.2 ps in the third closing build, and hold buffers over the target of fewer than 3,000 (3,270 in
-  the routed trial, with the write copies' clock delayed against their macros, review case R24).
+  the return stage has +121.6 ps at the least on the global route, and after the ECO's route of only its changed
+  nets the flow's extraction reads setup +2.59 ps at SS (estimate +0.55 ps); the trial did not reach sign-off.
+- Hold at FF, -2.2 ps in the third closing build (+1.83 ps by the flow's extraction in the routed trial), and hold
+  buffers over the target of fewer than 3,000 (3,270 in the routed trial, with the write copies' clock delayed
+  against their macros, review case R24).
 - One slew pin at SS (335 ps) and one clock pin at 60.8 ps at TT in the third closing build. The stitches and the
   far clock leaf are mended at the clock-tree stage (review case R25); on the global route's estimates both pins are
   far under their limits, and extraction has not judged them yet.
