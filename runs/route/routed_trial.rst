@@ -8,8 +8,8 @@ A worktree with the content of commit 2d9d7e2 (the return tree of f0fda9e, the c
 clock delay, the stitch and far-leaf mends, the incremental ECO route and a first detailed route run to the end),
 and ``make signoff NUM_CORES=12 SIGNOFF_ARGS="-j 8"`` at 00:58 UTC. Synthesis to detailed placement had run before
 in the same folder on the same RTL and placement scripts (f0fda9e), and their stamps kept them. A CI dry run ran
-beside it on 8 threads during the clock-tree and global-route stages. The record was written while the final stage was
-running; what came after is listed at the end as not reached.
+beside it on 8 threads during the clock-tree and global-route stages. The record was written while the sign-off run was
+still running; what came after is listed at the end as not reached.
 
 Stage by stage
 --------------
@@ -98,10 +98,44 @@ The clock-tree stage placed 2,509 hold buffers (2,849 with the same RTL on the o
 2,333 in the third closing build) and the ECO 761, 3,270 in all against the project's target of fewer than 3,000.
 The eight select copies of each bank and the buffered stitches take part of the gain of the copy delay.
 
+Sign-off run
+------------
+
+The final stage took 393 s, and the sign-off command then ran beside the hand-off views and review case R13 under
+the new check schedule. Its groups as they came in:
+
+::
+
+  FAIL  structure    6 of 7 items passed, 74 s
+          fail undriven: 1 undriven nets and pins not listed under [[allow]] what = "undriven": u_parser.u_msg_queue.g_entry[4].u_entry_gate.u_icg_leaf_20.CLK
+  FAIL  crossings    5 of 6 items passed, 132 s
+  PASS  bench        16 of 16 items passed, 200 s
+  OPEN  electrical   7 of 13 items passed, 323 s
+          fail slew/func/SS: 33 pins over; worst u_parser.u_msg_queue.g_entry[0].u_entry_gate.u_icg_leaf_52/SE 0.3653 ns (at most 0.32)
+  FAIL  slack        45 of 47 items passed, 326 s
+          fail pending/setup/func/*: nothing fails under the pending row lumut_fh:slack:setup/func/*: remove the row
+          fail pending/hold/*/FF: nothing fails under the pending row lumut_fh:slack:hold/*/FF: remove the row
+  FAIL  equiv        5 of 6 items passed, 388 s
+  PASS  lvs          7 of 7 items passed, 418 s
+  OPEN  clocks       14 of 16 items passed, 744 s
+          fail slew/func/TT: 73.675 ps (at most 60), u_ahb_slave.write_data_stage[6]$_DFFE_PP_/CLK; 29 of 9972 pins over
+  FAIL  gatesim      12 of 24 items passed, 758 s
+  OPEN  rtl          3 of 6 items passed, 937 s
+  PASS  routing      6 of 6 items passed, 1002 s
+
+Setup and hold are met at every corner in both modes: the slack group fails only on the two pending rows, which
+found nothing to cover. The clock-tree stage left one cloned clock gate's CLK pin undriven (already so in
+``4_1_cts.odb``), so two registers of message-queue entry 4 have no clock. That one fault fails structure, crossings,
+equiv (clocks only), constrained, and 12 of 24 gate-level runs on the final netlist. The step among the tree stage's
+new ones that disconnects the pin was not found. The final netlist also fails the rtl check on the 512 write-copy
+registers, whose leaves carry the copy delay's pads; that was not traced. The scan-enable pins of the cloned clock
+gates (33 pins, 365 ps) and 29 clock pins of the fabric clock (73.7 ps at TT, under the new trunk script's AHB trunk)
+are over their slew limits. The run's remaining groups, the hand-off views and R13 had not finished when this record
+was written.
+
 Not reached
 -----------
 
-The final stage, the hand-off views, the sign-off run and review case R13 had not finished when this record was
-written, so setup, hold, slew and clock slew are judged here only by the flow's own extraction, and R13's wires are
-not counted. The first detailed route run to
+The end of the sign-off run, the hand-off views and review case R13 had not finished when this record was written,
+so R13's wires are not counted, and no verdict was recorded. The first detailed route run to
 the end costs about 106 minutes, against 27 for two iterations, which the release build's time must allow for.

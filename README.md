@@ -187,20 +187,21 @@ Closed:
 
 Open:
 
-- Setup at SS, -24.9 ps (24 endpoints) in the third closing build, on the return stage's channel reductions. The
-  reductions are now inverting kit cells with a NOR2x2 onto each crossing, joins beside the match registers and
-  eight select copies a bank (review case R22). In the routed trial of 26 December (`runs/route/routed_trial.rst`)
-  the return stage has +121.6 ps at the least on the global route, and after the ECO's route of only its changed
-  nets the flow's extraction reads setup +2.59 ps at SS (estimate +0.55 ps); the trial did not reach sign-off.
-- Hold at FF, -2.2 ps in the third closing build (+1.83 ps by the flow's extraction in the routed trial), and hold
-  buffers over the target of fewer than 3,000 (3,270 in the routed trial, with the write copies' clock delayed
-  against their macros, review case R24).
-- One slew pin at SS (335 ps) and one clock pin at 60.8 ps at TT in the third closing build. The stitches and the
-  far clock leaf are mended at the clock-tree stage (review case R25); on the global route's estimates both pins are
-  far under their limits, and extraction has not judged them yet.
-- The `rtl` check of the sign-off command failed on the third closing build's netlist. The cause was registers that
-  synthesis merged under one of two names (review case R21); on the synthesized netlist of the current RTL
-  `signoff run --only rtl` passes.
+- The routed trial of 26 December (`runs/route/routed_trial.rst`, the flow of 2d9d7e2 from the clock tree) meets
+  setup and hold at every corner in both modes in the sign-off command's slack check, with the reductions rebuilt as
+  inverting kit cells (review case R22), the clock trunk, the write copies' clock delay and an ECO that routes only its
+  changed nets (setup +0.55 ps estimated, +2.59 ps extracted after its route). The same trial fails other checks, so
+  the flow is not yet ready for a release build:
+  - its clock-tree stage left one cloned clock gate's CLK pin undriven (`u_parser.u_msg_queue.g_entry[4]`), which
+    fails structure, crossings, equiv (clocks), constrained and 12 of 24 gate-level runs on the final netlist; the
+    step at fault was not found;
+  - the final netlist fails the `rtl` check on the 512 write-copy registers (not traced), though the synthesized
+    netlist of the same RTL passes it;
+  - 33 scan-enable pins of the cloned clock gates are over the slew limit (365 ps), and 29 fabric clock pins over the
+    clock-slew limit (73.7 ps at TT).
+- Hold buffers: 3,270 in the routed trial against the target of fewer than 3,000.
+- The `rtl` check failed on the third closing build's netlist from registers that synthesis merged under one of two
+  names (review case R21); on the synthesized netlist of the current RTL `signoff run --only rtl` passes.
 - The hand-off timing model at SS differed from the netlist by 7.64 ps on `evt_data[191]` (tolerance 5 ps) in the
   third closing build, from a load-matching fault of the model writer; with it fixed, the views of that build's
   database are 1.16 ps apart and `make signoff-handoff` passes (`runs/signoff/handoff_model.rst`).
