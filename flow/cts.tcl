@@ -5,6 +5,8 @@
 # trunks and branches are expected, has 19.
 set_wire_rc -clock -layer M5
 
+source [file join [file dirname [info script]] clock_pins.tcl]
+
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -29,6 +31,7 @@ puts "Clock tree: [llength $::sram_clock_pins] SRAM clock pins taken off the tre
 if { [llength $::sram_clock_pins] == 0 } {
   utl::error FLW 41 "No SRAM clock pin was found."
 }
+set ::clock_pin_skip [lmap entry $::sram_clock_pins { string cat [lindex $entry 0] /clk }]
 
 # Split a list of {x y item} into leaf clusters
 # Halve along the longer side until a cluster holds at most max_count
@@ -118,6 +121,7 @@ foreach gate $gates {
   }
 }
 puts "Clock tree: [llength $gates] clock gates with $gated_sinks registers, $clones clones added, all ICGx3"
+require_driven_clock_pins "gate cloning"
 
 # Build the fabric clock's trunk from its pin towards its sinks
 # The tree builder puts its root buffer at the sinks' centre and drives it
@@ -191,5 +195,7 @@ foreach port {ahb_hclk} {
   }
   puts "Clock tree: clock_root_$port drives [expr { [llength [$driver_net getITerms]] - 1 }] sinks, $gate_loads of them clock gates"
 }
+require_driven_clock_pins "the ahb_hclk trunk"
 source [file join [file dirname [info script]] clock_trunk.tcl]
 global_connect
+require_driven_clock_pins "the core_clk trunk"

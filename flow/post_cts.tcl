@@ -2,8 +2,10 @@
 
 source [file join [file dirname [info script]] timing_summary.tcl]
 source [file join [file dirname [info script]] clock_leaves.tcl]
+source [file join [file dirname [info script]] clock_pins.tcl]
 
 set block [ord::get_db_block]
+require_driven_clock_pins "the tree builder"
 
 # Trace a net up to a clock port through buffers and inverters only (or
 # the cells that a pattern names), so that a leaf behind a clock gate
@@ -99,6 +101,7 @@ proc pad_early_leaves { block target rounds pad_delay } {
       dict set added $leaf [list $mean $count]
     }
     global_connect
+    require_driven_clock_pins "padding round $round"
     estimate_parasitics -placement
 
     # Measure what each added buffer brought
@@ -321,6 +324,7 @@ for { set pass 1 } { $pass <= 1 } { incr pass } {
     incr moved
   }
   global_connect
+  require_driven_clock_pins "late leaves, pass $pass"
   estimate_parasitics -placement
   puts "Clock tree: pass $pass, $moved late leaves hung on earlier taps"
   report_clock_arrivals "After late leaves, pass $pass"
@@ -340,6 +344,7 @@ for { set pass 1 } { $pass <= 1 } { incr pass } {
     set late_buffers 0
     set late_leaves 0
     global_connect
+    require_driven_clock_pins "late-leaf chains removed, pass $pass"
     estimate_parasitics -placement
     puts [format "Clock tree: late-leaf chains removed, spread %.1f ps with them against %.1f ps without" \
       $spread_after $spread_before]
@@ -370,6 +375,8 @@ foreach entry $::sram_clock_pins {
   incr index
 }
 puts "Clock tree: $index SRAM clock pins hung on the tree with $sram_buffers buffers"
+set ::clock_pin_skip {}
+require_driven_clock_pins "SRAM branches"
 
 # Move registers that the tree builder left on a branch net to a leaf
 # The builder hangs a few registers straight on a branch net among its
@@ -475,9 +482,11 @@ proc rehang_stray_registers { block max_wire reach } {
 set ::stray_leaves 0
 puts "Clock tree: [rehang_stray_registers $block 60.0 30.0] registers moved from branch nets to leaves, $::stray_leaves given leaves of their own"
 global_connect
+require_driven_clock_pins "stray registers"
 
 # Launch the write copies later than their macros
 source [file join [file dirname [info script]] copy_clock.tcl]
+require_driven_clock_pins "copy clock pads"
 
 # Legalize the new clock buffers before judging the tree
 detailed_placement
@@ -753,6 +762,7 @@ puts "Repair: hold buffers in the block, $scan_hold on scan paths and $functiona
 detailed_placement
 check_placement
 global_connect
+require_driven_clock_pins "timing repair"
 estimate_parasitics -placement
 
 # Report the repaired tree and both corners
