@@ -46,7 +46,9 @@ proc undriven_clock_pins { block { skip {} } } {
 # Stop the stage on an undriven clock pin
 # The SRAM clock pins are off the tree on purpose from cts.tcl until
 # post_cts.tcl hangs them on it, and clock_pin_skip names them meanwhile.
-set ::clock_pin_skip {}
+if { ![info exists ::clock_pin_skip] } {
+  set ::clock_pin_skip {}
+}
 proc require_driven_clock_pins { step } {
   set undriven [undriven_clock_pins [ord::get_db_block] $::clock_pin_skip]
   if { [llength $undriven] } {

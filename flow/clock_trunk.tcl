@@ -304,3 +304,14 @@ puts [format "Clock trunk: %d buffers, %d taps, tap arrivals %.1f to %.1f ps at 
 # this file. Each gate copy is a leaf of a tap's tree
 # and drives its own cluster (cts.tcl), so no gated net is listed.
 set ::env(CTS_ARGS) "$::env(CTS_ARGS) -clk_nets {[lmap net $tap_nets { $net getName }] clock_root_ahb_hclk}"
+
+# Note the clock of every pin that the tree builder is given
+set ::tree_sink_clocks {}
+foreach net [concat $tap_nets [list [$block findNet clock_root_ahb_hclk]]] {
+  set clock [expr { [$net getName] eq "clock_root_ahb_hclk" ? "ahb_hclk" : "core_clk" }]
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      dict set ::tree_sink_clocks "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $clock
+    }
+  }
+}

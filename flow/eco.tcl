@@ -464,6 +464,8 @@ puts "ECO route: [expr { $unwired + $new_nets }] nets routed, $drc_count violati
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
+source [file join $::eco_dir clock_pins.tcl]
+require_driven_clock_pins "the ECO"
 
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc

@@ -41,14 +41,33 @@ GLOBAL_ROUTE_INPUTS = $(FLOW_STAMPS)/cts $(call settings,MIN_ROUTING_LAYER MAX_R
 # 25 violations, which ran on one thread (runs/route/routed_trial.rst).
 DETAIL_ROUTE_END_ITERATION = 64
 DETAIL_ROUTE_INPUTS = $(FLOW_STAMPS)/global_route $(call settings,DETAIL_ROUTE_END_ITERATION)
-ECO_INPUTS = $(FLOW_STAMPS)/detail_route $(call settings,ECO_HOLD_MARGIN ENABLE_RESISTANCE_AWARE GLOBAL_ROUTE_ARGS DONT_USE) flow/eco.tcl flow/extract.tcl flow/clock_leaves.tcl flow/eco_clock.tcl flow/pre_global_route.tcl flow/timing_summary.tcl
+ECO_INPUTS = $(FLOW_STAMPS)/detail_route $(call settings,ECO_HOLD_MARGIN ENABLE_RESISTANCE_AWARE GLOBAL_ROUTE_ARGS DONT_USE) flow/eco.tcl flow/extract.tcl flow/clock_leaves.tcl flow/clock_pins.tcl flow/eco_clock.tcl flow/pre_global_route.tcl flow/timing_summary.tcl
 FINAL_INPUTS = $(FLOW_STAMPS)/eco flow/final_report.tcl
 
 .PHONY: cts global_route detail_route eco final reserved-tracks return-path bank-stages gate-enable-paths port-arrivals regrid-whatif grt-trial \
   routed-picture congestion-picture
 
+# The sign-off command's early checks on the tree's database, so that an
+# unclocked register stops the build minutes after the tree stage and not
+# at sign-off. A fail leaves no stamp, so the next make runs them again.
+EARLY_CTS_INPUTS = $(FLOW_STAMPS)/cts $(wildcard signoff/*.toml signoff/pending constraints/*.sdc)
+EARLY_CTS_OUT = build/signoff/early_cts
 cts: place
 	$(call run-stage,cts,$(CTS_INPUTS),$(FLOW_RESULTS)/4_cts.odb,do-4_1_cts do-4_cts)
+	@cd $(FLOW_ROOT) && stamp=$$(scripts/stamp.sh $(EARLY_CTS_INPUTS)) || exit 1; \
+	if [ "$$stamp" = "$$(cat $(FLOW_STAMPS)/early_cts 2>/dev/null)" ]; then \
+	  echo "early checks of 4_cts.odb: inputs unchanged, passed before"; \
+	else \
+	  rm -f $(FLOW_STAMPS)/early_cts; \
+	  echo "early checks of 4_cts.odb: running, log in $(EARLY_CTS_OUT).log"; \
+	  mkdir -p $(EARLY_CTS_OUT); \
+	  signoff run $(CONFIG) -j $(NUM_CORES) --early $(FLOW_RESULTS)/4_cts.odb --out $(EARLY_CTS_OUT) > $(EARLY_CTS_OUT).log 2>&1; \
+	  status=$$?; tail -n 25 $(EARLY_CTS_OUT).log; \
+	  if [ $$status -ne 0 ] || ! tail -n 1 $(EARLY_CTS_OUT).log | grep -q '^SIGNOFF PARTIAL'; then \
+	    echo "early checks of 4_cts.odb failed, so the flow stops after the tree stage"; exit 1; \
+	  fi; \
+	  echo "$$stamp" > $(FLOW_STAMPS)/early_cts; \
+	fi
 
 global_route: cts
 	$(call run-stage,global_route,$(GLOBAL_ROUTE_INPUTS),$(FLOW_RESULTS)/5_1_grt.odb,do-5_1_grt)

@@ -135,17 +135,21 @@ Other targets:
 | `make model` | runs both Murphi models, each within five minutes |
 | `make formal-survivor30`, `make formal-survivor109`, `make formal-survivors` | prove survivor 30 of the mutant draw equivalent under the reset rule (and show it differs without the rule, about five minutes), survivor 109 equivalent at the ingress outputs (and two variants of it not, seconds), or both |
 
-`build/` is the only place that anything is written. Each flow stage is redone when the content of its inputs
-changes. The ECO stage (`flow/eco.tcl`) runs after detailed routing: it repairs slew, capacitance, setup and hold on
-parasitics extracted from the routed wires (in a session of their own, `flow/extract.tcl`), with Steiner estimates
-for the nets that the repair makes or changes, puts delay cells in front of hold endpoints that the repair leaves,
-legalizes only what changed and routes every net again, globally and in detail. Before its repair it pads the
-early leaves of port registers and delays the clock of registers that capture failing setup paths, on the routed
-arrivals (`flow/clock_leaves.tcl`). Its hold repair also sees the shift-mode bound on `core_rst_n`. The global
-routes use resistance-aware layer assignment (`ENABLE_RESISTANCE_AWARE`) and keep signals on M2 to M6. The
-global-route stage repairs only slew, capacitance and wires longer than 120 um, on its own parasitics, before the
-first detailed route. After global placement the placement stage moves each bank's select gates next to its read
-pins (`flow/select_gates.tcl`) and adds the spare cells (`flow/spare_cells.tcl`).
+`build/` is the only place that anything is written. Each flow stage is redone when the content of its inputs changes.
+The clock-tree stage stops with FLW-0052, naming the pin, if any step leaves a clock pin on no net or on an undriven
+net, and `make cts` then runs the sign-off command's early checks on `4_cts.odb` (log in
+`build/signoff/early_cts.log`) and stops the flow there if they fail. The ECO stage (`flow/eco.tcl`) runs after
+detailed routing: it repairs slew, capacitance, setup and hold on parasitics extracted from the routed wires (in a
+session of their own, `flow/extract.tcl`), with Steiner estimates for the nets that the repair makes or changes, puts
+delay cells in front of hold endpoints that the repair leaves, legalizes only what changed, takes the wires off only
+the nets whose pins changed or moved and routes those globally and in detail over the other nets' wires. Its log gives
+the estimate before its route beside the extraction after it. Before its repair it pads the early leaves of port
+registers and delays the clock of registers that capture failing setup paths, on the routed arrivals
+(`flow/clock_leaves.tcl`). Its hold repair also sees the shift-mode bound on `core_rst_n`. The global routes use
+resistance-aware layer assignment (`ENABLE_RESISTANCE_AWARE`) and keep signals on M2 to M6. The global-route stage
+repairs only slew, capacitance and wires longer than 120 um, on its own parasitics, before the first detailed route.
+After global placement the placement stage moves each bank's select gates next to its read pins
+(`flow/select_gates.tcl`) and adds the spare cells (`flow/spare_cells.tcl`).
 
 ## Layout of the repository
 
