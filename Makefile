@@ -41,7 +41,7 @@ test-cases:
 	$(PYTHON) model/test_model.py
 	$(PYTHON) model/generate_cases.py --check
 
-# Every variable index of the RTL proved inside its array, and the proof on a copy with a narrow mask
+# Every variable index of the RTL proved inside its array, and the proof on a copy with a short event queue
 test-index:
 	$(PYTHON) scripts/index_check.py
 	tests/index/check_bad_index.sh

@@ -536,6 +536,8 @@ module lumut_book
       assign channel_write_data[c] = write_data;
     end else begin : gen_copy
       logic [2**BANK_BITS-1:0] members;
+      logic                    member_next;
+      logic                    member;
       logic                    copy_clk;
       logic [255:0]            copy;
 
@@ -544,9 +546,24 @@ module lumut_book
         assign members[b] = b < BANKS && bank_channel(b, BANKS) == c;
       end
 
+      // Decode the channel of the next write from match.bank, a cycle ahead of the gate
+      // The mask is read as compares and an OR, and the result is registered here under its own name. Synthesis
+      // turns a read of the mask at a variable index into a ROM and moves the bank register behind it as a flop
+      // with no name, which the rtl check pairs only after a clean proof.
+      always_comb begin
+        member_next = 1'b0;
+        for (int b = 0; b < 2**BANK_BITS; b++) begin
+          member_next = member_next | (members[b] && match.bank == BANK_BITS'(b));
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        member <= member_next;
+      end
+
       lumut_clock_gate u_copy_gate (
         .clk         (clk),
-        .enable      (write_load && members[modify.bank] || rst),
+        .enable      (write_load && member || rst),
         .test_enable (test_enable),
         .gated_clk   (copy_clk)
       );
