@@ -7,8 +7,8 @@ review. R11 to R13 are further cases in the reset and layout plans, R14 comes fr
 the first synthesis, and R15 from the check of clock-gate enables on the routed block. R16 to R19 come from the
 closing builds of release 1.0's successors and from a fresh review of sections Channels, Budgets and Return stage of
 the specification, made before the return tree was rebuilt. R20 to R27 come from the third closing build and from
-a second fresh review of sections Channels and Return stage, made before the reductions were rebuilt. They are
-recorded in the same form.
+a second fresh review of sections Channels and Return stage, made before the reductions were rebuilt, and R28 from
+the sign-off run of the routed trial. They are recorded in the same form.
 
 .. list-table::
    :header-rows: 1
@@ -194,7 +194,7 @@ recorded in the same form.
      - medium
      - The mask spans all 32 values of the field, zero past the last bank. Every variable index of the RTL is now
        proved in range by a SAT query for each read, on the flattened RTL with registers and macros as free inputs.
-     - ``make test-index``, which also fails on a copy of the RTL with the 20-entry mask.
+     - ``make test-index``, which also fails on a copy of the RTL whose event queue has six entries.
    * - R21
      - The RTL held registers equal to others (the update's tag and the reference above its low byte, the bank
        read address and the request's set, ``msg_handled`` and ``parsed_valid``), and the key maps' residue table
@@ -267,3 +267,13 @@ recorded in the same form.
      - Loads are matched to six significant digits, and an output without a measurement at every load of its
        tables stops the model.
      - ``runs/signoff/handoff_model.rst``; ``make signoff-handoff`` with a damaged measurement that must fail.
+   * - R28
+     - The write copies' gate enable read the bank mask at ``modify.bank``. Synthesis made that read a ROM and moved
+       the bank register behind it as two flops with no name, which the sign-off command pairs only in its second
+       reading of the RTL, used when that reading proves every point. One unclocked queue register in the routed
+       trial therefore made the ``rtl`` check report all 512 copy bits as well.
+     - medium
+     - Each copy gate's channel decode is a register of its own, loaded from ``match.bank`` through compares and an
+       OR, so that synthesis keeps its name. The index check's damaged copy now shortens the event queue.
+     - ``signoff run --only rtl`` on the synthesized netlist, whole and with two queue clock pins disconnected
+       (run record "Write copies in the rtl check").

@@ -102,3 +102,5 @@ Records:
 - ``signoff/check_schedule.rst``: the checks after the flow side by side within ``NUM_CORES``, and the stage times.
 - ``route/routed_trial.rst``: the routed trial of 26 December with the rebuilt reductions, the clock trunk, the copy
   delay, the stitch mends and a complete first route, to the ECO.
+- ``signoff/rtl_copies.rst``: why the rtl check listed the write copies on the routed trial's final netlist, and the
+  copy gates' channel decode registered under its own name.

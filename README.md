@@ -195,8 +195,9 @@ Open:
   - its clock-tree stage left one cloned clock gate's CLK pin undriven (`u_parser.u_msg_queue.g_entry[4]`), which
     fails structure, crossings, equiv (clocks), constrained and 12 of 24 gate-level runs on the final netlist; the
     step at fault was not found;
-  - the final netlist fails the `rtl` check on the 512 write-copy registers (not traced), though the synthesized
-    netlist of the same RTL passes it;
+  - the same fault also made the `rtl` check list the 512 write-copy registers, whose gate enable read two unnamed
+    flops that synthesis built from the copy gates' bank mask; the check passes on the final database with that
+    leaf connected, and the RTL now registers the copies' channel decode under its own name (review case R28);
   - 33 scan-enable pins of the cloned clock gates are over the slew limit (365 ps), and 29 fabric clock pins over the
     clock-slew limit (73.7 ps at TT).
 - Hold buffers: 3,270 in the routed trial against the target of fewer than 3,000.
