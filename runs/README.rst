@@ -104,3 +104,5 @@ Records:
   delay, the stitch mends and a complete first route, to the ECO.
 - ``signoff/rtl_copies.rst``: why the rtl check listed the write copies on the routed trial's final netlist, and the
   copy gates' channel decode registered under its own name.
+- ``route/clock_pins.rst``: the clock-gate clone that the tree builder left on no net, the clock-pin check after each
+  step of the tree stage and the early sign-off checks after it.
