@@ -7,8 +7,8 @@ review. R11 to R13 are further cases in the reset and layout plans, R14 comes fr
 the first synthesis, and R15 from the check of clock-gate enables on the routed block. R16 to R19 come from the
 closing builds of release 1.0's successors and from a fresh review of sections Channels, Budgets and Return stage of
 the specification, made before the return tree was rebuilt. R20 to R27 come from the third closing build and from
-a second fresh review of sections Channels and Return stage, made before the reductions were rebuilt, and R28 from
-the sign-off run of the routed trial. They are recorded in the same form.
+a second fresh review of sections Channels and Return stage, made before the reductions were rebuilt, and R28 and later
+from the sign-off run of the routed trial. They are recorded in the same form.
 
 .. list-table::
    :header-rows: 1
@@ -277,3 +277,14 @@ the sign-off run of the routed trial. They are recorded in the same form.
        OR, so that synthesis keeps its name. The index check's damaged copy now shortens the event queue.
      - ``signoff run --only rtl`` on the synthesized netlist, whole and with two queue clock pins disconnected
        (run record "Write copies in the rtl check").
+   * - R29
+     - The tree builder, clustering a tap's 50 clock-gate clones as macros, drove only 49 of them, and left
+       ``u_parser.u_msg_queue.g_entry[4].u_entry_gate.u_icg_leaf_20`` on no net. Two queue registers had no clock,
+       and the sign-off run found it four hours after the stage, in six checks.
+     - high
+     - A sink that the tree builder drops is hung on the nearest leaf net of its own clock before the padding. Every
+       step of the tree stage that moves clock pins, and the ECO, is followed by a check that every clock pin is on a
+       driven net, which stops the stage naming the pin (FLW-0052). ``make cts`` then runs the sign-off command's
+       early checks on ``4_cts.odb`` and stops the flow when they fail.
+     - ``runs/route/clock_pins.rst``: the check and the early checks fail on the routed trial's tree database and
+       pass on the replay with the fix.
