@@ -475,6 +475,8 @@ proc rehang_stray_registers { block max_wire reach } {
 set ::stray_leaves 0
 puts "Clock tree: [rehang_stray_registers $block 60.0 30.0] registers moved from branch nets to leaves, $::stray_leaves given leaves of their own"
 global_connect
+source [file join [file dirname [info script]] ahb_leaves.tcl]
+source [file join [file dirname [info script]] scan_enable.tcl]
 
 # Launch the write copies later than their macros
 source [file join [file dirname [info script]] copy_clock.tcl]
