@@ -47,6 +47,9 @@ tree use ideal clocks, so hold is not yet repaired or judged there. Area is the 
   route/stitch_leaf_slew   clock tree and global        -39.2     -678     -8.9 SS, -19.6 FF,   0 (GR)    n/a    n/a
                            route on from the third                        2,830 buffers
                            closing build, stitch order
+  route/enable_leaves      clock tree and global        -15.6     -297     +11.4 SS, -12.4 FF,  0 (GR)    n/a    n/a
+                           route on from the routed                       2,498 buffers
+                           trial, SE and fabric leaves
   =======================  ==========================  ========  =======  ===================  ========  =====  ==========
 
 Records:
@@ -102,3 +105,5 @@ Records:
 - ``signoff/check_schedule.rst``: the checks after the flow side by side within ``NUM_CORES``, and the stage times.
 - ``route/routed_trial.rst``: the routed trial of 26 December with the rebuilt reductions, the clock trunk, the copy
   delay, the stitch mends and a complete first route, to the ECO.
+- ``route/enable_leaves.rst``: buffer trees under the clock gates' scan-enable nets and cluster buffers under the
+  fabric clock's leaves, built in the tree stage and judged at the global route.
