@@ -47,6 +47,9 @@ tree use ideal clocks, so hold is not yet repaired or judged there. Area is the 
   route/stitch_leaf_slew   clock tree and global        -39.2     -678     -8.9 SS, -19.6 FF,   0 (GR)    n/a    n/a
                            route on from the third                        2,830 buffers
                            closing build, stitch order
+  route/enable_leaves      clock tree and global        -15.6     -297     +11.4 SS, -12.4 FF,  0 (GR)    n/a    n/a
+                           route on from the routed                       2,498 buffers
+                           trial, SE and fabric leaves
   =======================  ==========================  ========  =======  ===================  ========  =====  ==========
 
 Records:
@@ -106,3 +109,5 @@ Records:
   copy gates' channel decode registered under its own name.
 - ``route/clock_pins.rst``: the clock-gate clone that the tree builder left on no net, the clock-pin check after each
   step of the tree stage and the early sign-off checks after it.
+- ``route/enable_leaves.rst``: buffer trees under the clock gates' scan-enable nets and cluster buffers under the
+  fabric clock's leaves, built in the tree stage and judged at the global route.
