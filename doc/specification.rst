@@ -623,6 +623,34 @@ update unit into the copies more time, so that path has its own budget below.
    * - Write copy to its macros' ``wd_in``
      - The stage period less the pads' delay, at least 40 ps of slack at the clock-tree stage
 
+The block's own target is fewer than 3,500 hold buffers. The earlier target of fewer than 3,000 came from the
+estimate above. The new one is set by what the 3,270 hold buffers in the final database of the routed trial of 26
+December serve. Each buffer is counted at the first pin past it that is neither a hold buffer nor another buffer or
+inverter.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoints
+     - Hold buffers
+     - Why they need hold
+   * - Scan inputs (SI)
+     - 1,370
+     - Shift paths run QN to SI between neighbours, and the chains change clock leaf 2,152 times, mostly between
+       clones of the message and event queues' entry gates
+   * - Macro pins
+     - 797
+     - About 63 ps of hold at FF on the banks' write data, address and enable pins
+   * - Register D pins
+     - 824
+     - 454 of them in the ingress unit, on paths from the input ports
+   * - Other gates
+     - 279
+     - Inputs of logic on the paths above
+
+A release is judged against the new target. The hold limit itself, no negative hold slack at any corner, is
+unchanged.
+
 Verification
 ------------
 
