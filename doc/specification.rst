@@ -625,8 +625,8 @@ update unit into the copies more time, so that path has its own budget below.
 
 The block's own target is fewer than 3,500 hold buffers. The earlier target of fewer than 3,000 came from the
 estimate above. The new one is set by what the 3,270 hold buffers in the final database of the routed trial of 26
-December serve. Each buffer is counted at the first pin past it that is neither a hold buffer nor another buffer or
-inverter.
+December serve (``make hold-endpoints``). Each buffer is counted at the first pin past it that is neither a hold
+buffer nor another buffer or inverter.
 
 .. list-table::
    :header-rows: 1
@@ -644,9 +644,9 @@ inverter.
    * - Register D pins
      - 824
      - 454 of them in the ingress unit, on paths from the input ports
-   * - Other gates
+   * - Other pins
      - 279
-     - Inputs of logic on the paths above
+     - Inputs of logic on the paths above (277), and two register reset pins
 
 A release is judged against the new target. The hold limit itself, no negative hold slack at any corner, is
 unchanged.

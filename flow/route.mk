@@ -45,6 +45,7 @@ ECO_INPUTS = $(FLOW_STAMPS)/detail_route $(call settings,ECO_HOLD_MARGIN ENABLE_
 FINAL_INPUTS = $(FLOW_STAMPS)/eco flow/final_report.tcl
 
 .PHONY: cts global_route detail_route eco final reserved-tracks return-path bank-stages gate-enable-paths port-arrivals regrid-whatif grt-trial \
+  hold-endpoints \
   routed-picture congestion-picture
 
 # The sign-off command's early checks on the tree's database, so that an
@@ -115,6 +116,10 @@ GATE_ENABLE_DESIGN ?=
 gate-enable-paths:
 	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/gate_enable_paths.tcl RUN_LOG_NAME_STEM=gate_enable_paths \
 	  GATE_ENABLE_PINS='$(GATE_ENABLE_PINS)' GATE_ENABLE_DESIGN='$(GATE_ENABLE_DESIGN)'
+
+# Hold buffers of the routed block by the endpoint that each one serves
+hold-endpoints:
+	openroad -python -no_splash -exit $(FLOW_ROOT)/flow/hold_endpoints.py --odb $(FINAL_ODB)
 
 # Clock arrivals at the port registers of the routed block, by leaf
 port-arrivals:

@@ -127,6 +127,7 @@ Other targets:
 | `make return-path` | the worst path from a bank macro of the routed block at SS |
 | `make gate-enable-paths` | every path from an input port to a clock-gate enable of the routed block at SS; fails on any. `GATE_ENABLE_DESIGN=1_synth.odb` or `4_cts.odb` checks that stage |
 | `make bank-stages BANK_STAGES_SOURCE=final` or `=grt` | each bank's clock arrival and worst return, write and request slack at SS, on the final database or the global route |
+| `make hold-endpoints` | the hold buffers of the routed block counted by the endpoint that each one serves |
 | `make port-arrivals` | the clock arrivals of the port registers of the routed block by leaf, at SS and FF |
 | `make grt-trial GRT_TRIAL_RESISTANCE_AWARE=0` or `=1` | a global route of the clock-tree database without or with resistance-aware layer assignment, timed on its parasitics |
 | `make regrid-whatif REGRID_ODB=...` | a copy of the routed database with the grid of `flow/pdn.tcl` drawn again, for a drop analysis only |
