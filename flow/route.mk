@@ -9,9 +9,13 @@
 export PRE_CTS_TCL = $(FLOW_DIR)/cts.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export LUMUT_SDC_FILE = $(SDC_FILE)
+# The tree builder clusters the clock-gate clones as macros, at most 8 to a
+# cluster. With 16 it stopped with signal 6 in its sink clustering
+# (cts::SinkClustering::findBestMatching) on a tap of 15 clones, on the
+# placement of afd8557's RTL; with 8, and with its default, it built every tap.
 CTS_BUFFER = BUFx12_ASAP7_75t_L
 export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 24 \
-  -macro_clustering_size 16 -macro_clustering_max_diameter 24 \
+  -macro_clustering_size 8 -macro_clustering_max_diameter 24 \
   -repair_clock_nets -buf_list $(CTS_BUFFER) -root_buf $(CTS_BUFFER) -apply_ndr none
 
 # Routing
