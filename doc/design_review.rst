@@ -288,3 +288,23 @@ from the sign-off run of the routed trial. They are recorded in the same form.
        early checks on ``4_cts.odb`` and stops the flow when they fail.
      - ``runs/route/clock_pins.rst``: the check and the early checks fail on the routed trial's tree database and
        pass on the replay with the fix.
+   * - R30
+     - Every clone of a clock gate took its gate's scan-enable net, which placement had buffered for one gate, so
+       one BUFx8 drove up to 61 SE pins (365.3 ps at SS after extraction, limit 320). The fabric clock's leaf
+       buffers stood in the free column at its sinks' centre, up to 129 um from their registers (73.7 ps of clock
+       slew at TT, limit 60).
+     - medium
+     - The tree stage builds a buffer tree under each scan-enable net that reaches a clock gate (clusters of 16
+       loads within 24 um) and gives each cluster of at most 10 fabric-clock sinks within 20 um a BUFx6f of its
+       own. Both modes hold ``scan_en`` constant, so its slew is judged in both and its transitions in neither.
+     - ``runs/route/enable_leaves.rst`` on the global route, and the electrical and clocks checks of the next
+       routed trial.
+   * - R31
+     - With the clock-gate clones clustered 16 at a time as macros, the tree builder stopped with signal 6 in its
+       sink clustering on a tap of 15 clones, on the placement of the RTL with the copies' registered channel
+       decode (R28).
+     - high
+     - The clones are clustered 8 at a time. A probe of the tree builder alone on that placement built every tap
+       with 8 and with the builder's default, and stopped again with 32 in a span of 50 um. The clock-pin check of
+       R29 confirms that no clone is dropped.
+     - The clock-tree stage of the next routed trial.
