@@ -1,7 +1,8 @@
 # Lumut-FH ECO stage on the routed database
 #
 # Reads the detailed route (5_3_fillcell.odb), times it on parasitics
-# extracted from its wires, repairs slew, capacitance, setup and hold there
+# extracted from its wires (setup at SS also with wires on the reserved M7
+# tracks), repairs slew, capacitance, setup and hold there
 # (Steiner estimates for the nets that it changes) with sizing, buffers and
 # hold cells, legalizes only what changed, routes only the changed nets
 # globally and in detail over the wires of the others, writes 5_route.odb
@@ -9,6 +10,17 @@
 # extracted from the written database.
 
 set stage_start [clock seconds]
+
+# Add two setup views at SS with the reserved-track wires
+# Review case R13 times the block with a wire on every reserved M7 track,
+# setup at SS with that coupling doubled into ground, once with the clock
+# nets taken the same way and once with theirs left out. The corners wires
+# and wires_clock hold those two views on the slow libraries, so the setup
+# repair sees the worse of the two at every endpoint. The trial's ECO,
+# repaired without them, read +2.59 ps at SS extracted and -10.89 ps in R13.
+set ::env(CORNERS) "slow fast wires wires_clock"
+set ::env(WIRES_LIB_FILES) $::env(SLOW_LIB_FILES)
+set ::env(WIRES_CLOCK_LIB_FILES) $::env(SLOW_LIB_FILES)
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_1_grt.sdc
 set ::eco_dir [file dirname [file normalize [info script]]]
@@ -48,6 +60,36 @@ proc extract_routed { odb spef } {
   read_spef $spef
 }
 
+# Time the two setup views with the reserved-track wires
+# The wires are drawn and extracted in a session of their own by the
+# review's own script (flow/handoff/coupling_extract.tcl), and their
+# coupling is folded into ground by flow/handoff/coupling_spef.py.
+proc extract_wires { odb work } {
+  file mkdir $work
+  set ::env(COUPLING_ODB) $odb
+  set ::env(COUPLING_WORK) $work
+  set ::env(COUPLING_WIRES) 1
+  set ::env(COUPLING_SPEF) $work/wires.spef
+  set scripts [file join $::eco_dir handoff]
+  exec $::env(OPENROAD_EXE) -no_splash -no_init -threads $::env(NUM_CORES) -exit $scripts/coupling_extract.tcl \
+    >@ stdout 2>@ stderr
+  set fold "python3 $scripts/coupling_spef.py $work/wires.spef --factor 2"
+  exec sh -c "$fold --output $work/wires_setup.spef & first=\$!; \
+    $fold --clock-nets $work/clock_nets.txt --clock-factor 0 --output $work/wires_setup_clock.spef && wait \$first" \
+    >@ stdout 2>@ stderr
+  read_spef -corner wires $work/wires_setup.spef
+  read_spef -corner wires_clock $work/wires_setup_clock.spef
+}
+
+# Print setup at SS in the two views with the wires
+proc report_wires_timing { stage } {
+  foreach corner {wires wires_clock} label {"x2" "x2, clock x0"} {
+    set scene [sta::find_scene $corner]
+    puts [format "%s: slow setup, wires %-12s WNS %8.2f ps  TNS %10.2f ps" $stage $label \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene max]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]]]
+  }
+}
+
 # Sign-off's constraints on the built tree, test pins free so that hold
 # repair also sees the shift paths
 set ::clock_tree_built 1
@@ -64,7 +106,9 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 set_input_delay {*}$core_outside -min 0 [get_ports core_rst_n]
 unset_path_exceptions -hold -from [get_ports core_rst_n]
 extract_routed $::env(RESULTS_DIR)/5_3_fillcell.odb $spef
+extract_wires $::env(RESULTS_DIR)/5_3_fillcell.odb $::env(RESULTS_DIR)/5_4_eco_before_wires
 report_corner_timing "ECO before"
+report_wires_timing "ECO before"
 report_check_types -max_slew -max_capacitance -violators
 puts "ECO before: [count_cells hold*] hold buffers"
 
@@ -84,7 +128,8 @@ proc snapshot { block } {
   return [list $insts $nets]
 }
 
-# Read the worst slack and total negative slack of each corner and check
+# Read the worst slack and total negative slack of each corner and check,
+# and of setup in the views with the wires
 proc corner_slacks { } {
   set slacks {}
   foreach corner {slow fast} {
@@ -93,6 +138,11 @@ proc corner_slacks { } {
       dict set slacks "$corner $check" [list [sta::time_sta_ui [sta::worst_slack_scene $scene $side]] \
         [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]]
     }
+  }
+  foreach corner {wires wires_clock} label {"slow setup, wires x2" "slow setup, wires x2, clock x0"} {
+    set scene [sta::find_scene $corner]
+    dict set slacks $label [list [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
+      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]]]
   }
   return $slacks
 }
@@ -169,6 +219,7 @@ puts "ECO: $scan_buffers scan inputs given a buffer"
 # estimated wire, against BUFx2 on none.
 est::set_parasitics_src placement
 report_corner_timing "ECO estimate"
+report_wires_timing "ECO estimate"
 
 # Pad the early leaves of the port registers on the routed arrivals
 # Sign-off holds every port register within 5% of the period (42.7 ps) of
@@ -271,7 +322,11 @@ repair_design -slew_margin 10 -cap_margin 10 -verbose
 # pin). Buffer insertion stays on, since without it the repair left the
 # return stage at -77.2 ps on its estimates (match_word[133], sizing and
 # swaps only), where the paths need repeaters on their long wires.
-repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 200 -skip_buffer_removal -verbose
+# Setup is repaired with a 3 ps margin because the nets that the repair
+# makes or changes carry Steiner estimates without the coupling to the
+# reserved-track wires. On the routed trial that coupling reached 0.69 fF
+# (1.4 fF doubled) on a single net of the worst path in R13.
+repair_timing -setup -setup_margin 3 -repair_tns 100 -max_passes 200 -skip_buffer_removal -verbose
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_*}]
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
@@ -345,6 +400,7 @@ check_placement
 # Keep the repair's own estimate for the table after the route
 set estimate [corner_slacks]
 report_corner_timing "ECO estimate before the route"
+report_wires_timing "ECO estimate before the route"
 
 # Take the wires off every net whose pins changed or moved
 # The other nets keep the first route's wires, so that the extracted
@@ -470,21 +526,25 @@ orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
 
 # Time the result on its own wires again, from the database as written
 extract_routed $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/5_4_eco_after.spef
+extract_wires $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/5_4_eco_after_wires
 report_corner_timing "ECO after"
+report_wires_timing "ECO after"
 report_check_types -max_slew -max_capacitance -violators
 puts "ECO after: [count_cells hold*] hold buffers"
 report_checks -path_delay max -scenes slow -group_path_count 5 -endpoint_path_count 1 \
   -fields {slew cap fanout} -format full_clock_expanded > $::env(REPORTS_DIR)/5_4_eco_worst_setup.rpt
+report_checks -path_delay max -scenes {wires wires_clock} -group_path_count 5 -endpoint_path_count 1 \
+  -fields {slew cap fanout} -format full_clock_expanded > $::env(REPORTS_DIR)/5_4_eco_worst_setup_wires.rpt
 report_checks -path_delay min -scenes fast -group_path_count 5 -endpoint_path_count 1 \
   -fields {slew cap fanout} -format full_clock_expanded > $::env(REPORTS_DIR)/5_4_eco_worst_hold.rpt
 
 # Set the ECO's estimate beside the extracted result
 set extracted [corner_slacks]
-puts "ECO result           estimate WNS   extracted WNS   estimate TNS   extracted TNS (ps)"
+puts "ECO result                               estimate WNS   extracted WNS   estimate TNS   extracted TNS (ps)"
 dict for {key values} $estimate {
   lassign $values estimate_worst estimate_total
   lassign [dict get $extracted $key] extracted_worst extracted_total
-  puts [format "ECO result: %-10s %12.2f %15.2f %14.2f %15.2f" $key $estimate_worst $extracted_worst \
+  puts [format "ECO result: %-30s %12.2f %15.2f %14.2f %15.2f" $key $estimate_worst $extracted_worst \
     $estimate_total $extracted_total]
 }
 puts "ECO: [expr { $unwired + $new_nets }] nets routed, $drc_count route violations, route $route_time s,\

@@ -6,7 +6,8 @@
 
 # Delay the clock of registers that capture failing setup paths
 # Each round puts BUFx2 pads in front of the clock pin of every register
-# whose D pin ends a setup path with negative slack at SS, as many as it
+# whose D pin ends a setup path with negative slack at SS (in any of the
+# setup views of flow/eco.tcl), as many as it
 # needs at about 18 ps a pad at SS, as far as the setup of the paths that
 # the register starts (kept at zero or more), the hold at its D pin (kept
 # at the hold margin or more, at about 11 ps a pad at FF) and, for a port
@@ -18,9 +19,11 @@ proc delay_capture_registers { block master rounds hold_margin guard } {
   for { set round 1 } { $round <= $rounds } { incr round } {
     lassign [port_register_leaves] port_leaves means offsets
     # Read every endpoint first: an insertion invalidates the path ends
-    set ends {}
-    foreach end [find_timing_paths -path_delay max -scenes slow -group_path_count 2000 -endpoint_path_count 1 \
-      -slack_max 0 -sort_by_slack] {
+    # Setup at SS counts with and without the reserved-track wires, and an
+    # endpoint that fails in more than one view keeps its worst slack.
+    set worst {}
+    foreach end [find_timing_paths -path_delay max -scenes {slow wires wires_clock} -group_path_count 2000 \
+      -endpoint_path_count 1 -slack_max 0 -sort_by_slack] {
       set pin [get_property $end endpoint]
       if { [get_property $pin lib_pin_name] ne "D" } {
         continue
@@ -29,8 +32,13 @@ proc delay_capture_registers { block master rounds hold_margin guard } {
       if { ![regexp {^(SDF|DFF)} [get_property $cell ref_name]] } {
         continue
       }
-      lappend ends [list [get_full_name $pin] [get_property $end slack]]
+      set name [get_full_name $pin]
+      set slack [get_property $end slack]
+      if { ![dict exists $worst $name] || $slack < [dict get $worst $name] } {
+        dict set worst $name $slack
+      }
     }
+    set ends [lsort -real -index 1 [lmap {name slack} $worst { list $name $slack }]]
     set padded 0
     set left 0
     foreach entry $ends {
