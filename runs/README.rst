@@ -102,3 +102,5 @@ Records:
 - ``signoff/check_schedule.rst``: the checks after the flow side by side within ``NUM_CORES``, and the stage times.
 - ``route/routed_trial.rst``: the routed trial of 26 December with the rebuilt reductions, the clock trunk, the copy
   delay, the stitch mends and a complete first route, to the ECO.
+- ``route/reserved_coupling_eco.rst``: the ECO's setup repair with the reserved-track wires of R13, on the routed
+  trial's first route, to R13's verdict.
