@@ -111,3 +111,5 @@ Records:
   step of the tree stage and the early sign-off checks after it.
 - ``route/enable_leaves.rst``: buffer trees under the clock gates' scan-enable nets and cluster buffers under the
   fabric clock's leaves, built in the tree stage and judged at the global route.
+- ``route/reserved_coupling_eco.rst``: the ECO's setup repair with the reserved-track wires of R13, on the routed
+  trial's first route, to R13's verdict.
