@@ -120,8 +120,9 @@ from the sign-off run of the routed trial. They are recorded in the same form.
      - Sign-off extracts the M7 wires with the reserved neighbor tracks empty, so the coupling from the top level's
        buses on those tracks is not timed.
      - medium
-     - Still open. ``make reserved-coupling`` extracts a copy of the routed block with a wire on every reserved
-       track and times setup at SS with that coupling doubled and hold at FF with it left out. On the release 1.0
+     - ``make reserved-coupling`` extracts a copy of the routed block with a wire on every reserved
+       track and times setup at SS with that coupling doubled and hold at FF with it left out. Since R32 the ECO
+       repairs setup in the same views. On the release 1.0
        build (``runs/signoff/release_run.rst``) the wires cost 1.5 ps of setup at SS and 6.1 ps of hold at FF on
        the worst paths, and the block already misses timing without them (-221.3 ps setup and -9.3 ps hold in this
        analysis), so the case fails until it closes. 795 nets run 18,540 um
@@ -308,3 +309,14 @@ from the sign-off run of the routed trial. They are recorded in the same form.
        with 8 and with the builder's default, and stopped again with 32 in a span of 50 um. The clock-pin check of
        R29 confirms that no clone is dropped.
      - The clock-tree stage of the next routed trial.
+   * - R32
+     - The ECO repaired on parasitics without the top level's wires on the reserved M7 tracks, so the routed trial
+       of 26 December met setup at SS by +2.59 ps at sign-off and failed R13 by -7.91 ps with the wires' coupling
+       doubled and by -10.89 ps with the clock nets' coupling left out as well (the reset spread into
+       ``u_book.read_select[152..159]``).
+     - medium
+     - The ECO extracts a copy with the wires, folds their coupling into ground for both of R13's setup views, and
+       times its useful-skew pads and its setup repair in the ordinary and both wire views, with a 3 ps setup
+       margin. Hold repair stays on the ordinary extraction, and R13 still judges hold with the wires.
+     - ``runs/route/reserved_coupling_eco.rst``: R13 passes on the trial's first route (+6.14 and +2.05 ps with
+       the wires); the next routed trial's ``make signoff-coupling``.
