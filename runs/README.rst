@@ -113,3 +113,5 @@ Records:
   fabric clock's leaves, built in the tree stage and judged at the global route.
 - ``route/reserved_coupling_eco.rst``: the ECO's setup repair with the reserved-track wires of R13, on the routed
   trial's first route, to R13's verdict.
+- ``route/route_tail.rst``: where the first detailed route's last violations lie, why, and padding of the clock pad
+  buffers tried on a cut copy of the block (``flow/region_route.tcl``).
