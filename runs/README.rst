@@ -115,3 +115,5 @@ Records:
   trial's first route, to R13's verdict.
 - ``route/route_tail.rst``: where the first detailed route's last violations lie, why, and padding of the clock pad
   buffers tried on a cut copy of the block (``flow/region_route.tcl``).
+- ``route/routed_trial2.rst``: the second routed trial of 26 December, from a clean clone to the sign-off verdict,
+  with the clock-pin fixes, the scan-enable and fabric clock leaves and the ECO with the reserved-track wires.
