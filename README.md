@@ -18,23 +18,20 @@ reductions and write copies of its banks, the spine holds the lookup and update 
 the east edge.
 
 **The design is not signed off.** Release 1.0 is still commit f60d81f (`runs/signoff/release_run.rst`, SIGNOFF FAIL,
-20 checks passed). The latest full build is the third closing build of 25 December (`runs/signoff/closing_run4.rst`):
-a clean clone of 4ad4f10 with `make signoff NUM_CORES=12 SIGNOFF_ARGS="--record -j 8"`, started again once at the
-global route on a6a70b0 after a router stop, so it is a closing build and not a release. It is the first build with
-the return tree along the floorplan, a copy of the write register in each shared channel, signals kept off M7, long
-nets buffered at the global route, an ingress register without a clock gate and spare cells
-(`runs/route/return_tree.rst`, review cases R15 to R19). Its sign-off run gave SIGNOFF FAIL, 23 checks passed;
-failed: rtl, slack, clocks, electrical. Its misses:
+20 checks passed). The latest full build is the second routed trial of 26 December
+(`runs/route/routed_trial2.rst`): a clean clone of bb94a87 through `make signoff NUM_CORES=12 SIGNOFF_ARGS="-j 8"`,
+with the ECO of 580eb97. Its sign-off run gave SIGNOFF FAIL, 25 checks passed; failed: slack, electrical, record.
+Its misses:
 
-- setup -24.9 ps at SS in func mode (24 endpoints, on the channel reductions of the return stage's select path;
-  the second closing build, of c120a87: -70.7 ps, 61 endpoints); met at TT and FF;
-- hold -2.2 ps at FF in both modes (2 endpoints, a write copy to its macro);
-- 1 pin over the slew limit at SS (335 ps against 320; c120a87: 91 pins), and 1 clock pin over the clock slew limit
-  at TT (60.8 ps against 60);
-- the final netlist against the RTL (`rtl`): the command's register matching fails after the RTL changes, while
-  equivalence with the synthesized netlist and all 24 gate-level runs pass; the cause was not found;
-- 3,128 hold buffers against the target of fewer than 3,000, and review case R13, which fails with the block's own
-  misses.
+- hold -4.1 ps at FF and -0.9 ps at TT in both modes, on two input paths from `s_axis_tvalid` into the ingress
+  unit, which the ECO's hold repair passed on its estimates (+12.0 ps) and which lost 19 ps once routed;
+- 2 hold buffers over the slew limit at SS (328 and 322 ps against 320);
+- review case R13 on hold (-1.74 ps, and -4.38 ps with the clock nets' coupling doubled); setup with the wires is
+  met (+6.14 and +8.04 ps);
+- the record check, since the trial ran without `--record` against the figures of the third closing build.
+
+Setup is met at every corner (+7.37 ps at SS), and rtl, gatesim (24 of 24), clocks, structure, crossings, equiv and
+drc pass. The targets table below is still from the third closing build, the last build with recorded figures.
 
 `signoff/pending` lists the sign-off misses with their attempts. `make signoff` now ends with the sign-off command's
 verdict and counts its run as passed only on SIGNOFF PASS.
@@ -64,7 +61,7 @@ SIGNOFF FAIL, 23 checks passed; failed: rtl, slack, clocks, electrical.
 | Port-register skew | 5% of the period, 42.7 ps | 19.8 ps at SS, 14.2 ps at TT, 10.7 ps at FF | signoff `clocks` |
 | Clock-pin slew | 60 ps | 60.8 ps at TT on one pin (`u_regs.u_request_sync.meta`) | signoff `clocks` |
 | Slew and capacitance | 320 ps, Liberty | 1 pin at 335 ps at SS; capacitance met (16.5 fF at the most) | signoff `electrical` |
-| Hold buffers | fewer than 3,000 | 3,128 (2,333 after the tree, 795 in the ECO): missed | stage logs |
+| Hold buffers | fewer than 3,500 (specification, section Hold) | 3,128 (2,333 after the tree, 795 in the ECO); 3,270 in the second routed trial | stage logs, `make hold-endpoints` |
 | Static IR drop | at most 3% per rail | 2.55% VDD, 2.22% VSS | signoff `ir` |
 | Power on the workload | reported | 157.8 mW at SS | signoff `power` |
 | Reserved M7 tracks | every third track empty | no signal wire on M7 at all | `make reserved-tracks` (commit 201f5ab) |
@@ -189,37 +186,33 @@ Closed:
   hold at SS and TT: met in the third closing build.
 - No input port reaches a clock-gate enable (review case R15), and no signal runs on M7: met in the third closing
   build.
+- The final netlist against the RTL (`rtl`), the 24 gate-level runs, structure, crossings, equiv, clocks, drc,
+  the hand-off views and their checks: pass in the second routed trial of 26 December.
 
 Open:
 
-- The routed trial of 26 December (`runs/route/routed_trial.rst`, the flow of 2d9d7e2 from the clock tree) meets
-  setup and hold at every corner in both modes in the sign-off command's slack check, with the reductions rebuilt as
-  inverting kit cells (review case R22), the clock trunk, the write copies' clock delay and an ECO that routes only its
-  changed nets (setup +0.55 ps estimated, +2.59 ps extracted after its route). The same trial fails other checks, so
-  the flow is not yet ready for a release build:
-  - its clock-tree stage left one cloned clock gate's CLK pin undriven (`u_parser.u_msg_queue.g_entry[4]`), which
-    fails structure, crossings, equiv (clocks), constrained and 12 of 24 gate-level runs on the final netlist; the
-    step at fault was not found;
-  - the same fault also made the `rtl` check list the 512 write-copy registers, whose gate enable read two unnamed
-    flops that synthesis built from the copy gates' bank mask; the check passes on the final database with that
-    leaf connected, and the RTL now registers the copies' channel decode under its own name (review case R28);
-  - 33 scan-enable pins of the cloned clock gates are over the slew limit (365 ps), and 29 fabric clock pins over the
-    clock-slew limit (73.7 ps at TT).
-- Hold buffers: 3,270 in the routed trial against the target of fewer than 3,000.
-- The `rtl` check failed on the third closing build's netlist from registers that synthesis merged under one of two
-  names (review case R21); on the synthesized netlist of the current RTL `signoff run --only rtl` passes.
-- The hand-off timing model at SS differed from the netlist by 7.64 ps on `evt_data[191]` (tolerance 5 ps) in the
-  third closing build, from a load-matching fault of the model writer; with it fixed, the views of that build's
-  database are 1.16 ps apart and `make signoff-handoff` passes (`runs/signoff/handoff_model.rst`).
+- Hold after the ECO's route: the second routed trial missed hold at FF by 4.1 ps on two input paths, and two hold
+  buffers drove 328 and 322 ps of slew at SS. The hold repair works on Steiner estimates for the nets that it makes,
+  and the routed wires of those nets have less delay (`runs/route/routed_trial2.rst`).
+- Review case R13 now fails on hold only, by the block's own miss and 2.8 ps more with the clock nets' coupling
+  doubled. The ECO repairs setup with the reserved-track wires counted (review case R32,
+  `runs/route/reserved_coupling_eco.rst`), and setup with the wires is met.
 - The clock tree: the aim of 350 ps mean insertion is missed. The trunk built by script (`runs/route/clock_trunk.rst`)
-  gives 459.8 ps and a spread of 44.1 ps on the third closing build's placement, and 490.3 ps with a spread of
-  96.3 ps in the routed trial, where the write copies' delayed leaves are the latest; the wire from the south clock
-  pin to the farthest registers alone takes about 375 ps.
-- The release build: the first detailed route now runs to the end (106 minutes in the routed trial), so a clean
-  `make signoff` is expected to take about four and a half hours.
-- Review case R13: the reserved-track wires cost 18.4 ps of setup at SS in the third closing build (123.0 ps in the
-  second, with signal wire on M7); the check fails while the block misses without the wires
-  (`runs/signoff/r13_coupling.txt`).
+  gives 492.1 ps and a spread of 107.6 ps at SS in the second routed trial, where the write copies' delayed leaves
+  and the late message-queue clones are the latest; the wire from the south clock pin to the farthest registers
+  alone takes about 375 ps.
+- The tree builder dropped a clock-gate clone from a tap's macro net on one placement and stopped in its sink
+  clustering on another (review cases R29 and R31). The tree stage now hangs a dropped sink on its clock's nearest
+  leaf, checks every clock pin after each step and runs the sign-off command's early checks on its database
+  (`runs/route/clock_pins.rst`); the clones are clustered 8 at a time.
+- The first detailed route's tail: its last violations lie where the clock trunk's west column, stacked clock pads
+  and the return tree's channel 0 crowd M3 (`runs/route/route_tail.rst`). Padding the pads was tried on a cut copy
+  and not adopted. The first route took 62 minutes in the second routed trial.
+- The scan-enable net is buffered to every clock-gate clone (review case R30), and its slew is judged in both modes;
+  both modes hold `scan_en` constant, so its transitions are timed in neither.
+- The release build: a clean `make signoff` took about four hours in the second routed trial (placement 21 minutes,
+  tree 19, global route 20, first route 62, ECO 60, final 7, checks 36). The trial's clone lay where the sign-off
+  command finds no lock to compare (lock not applicable), so the release build runs from a clone where it does.
 - Survivors of the mutant draw. Survivor 30 (a lost reset of the ingress's header-truncation pulse) is proved
   equivalent under the reset rule by `make formal-survivor30`, and the sign-off command still lists it because its
   own proof does not decide it. The ingress change of f89f9fb moved the draw, which now also leaves survivor 109
