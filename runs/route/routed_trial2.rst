@@ -9,6 +9,12 @@ only the ECO (review case R32); the stamps kept every stage up to the first deta
 tree stage on this placement stopped in the tree builder (signal 6 in its sink clustering, on a tap of 15 clones
 clustered 16 at a time), which R31 answers.
 
+.. image:: routed_trial2.png
+   :width: 360
+
+The picture is the trial's final database, drawn by ``make routed-picture`` in the trial's clone: cells by unit
+in 3 um tiles, and the routed wires of bits 0 and 128 of the return and write buses.
+
 Stages
 ------
 
