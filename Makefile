@@ -160,7 +160,8 @@ signoff-evidence:
 # Worst slack per clock, mode and corner, hold buffers, SLVT share, utilization and routed wire length
 signoff-margins:
 	$(PYTHON) scripts/margins.py --signoff build/signoff/lumut_fh --final-check build/evidence/check_final.txt \
-	  --route-log $(FLOW_WORK)/logs/asap7/lumut_fh/$(FLOW_VARIANT)/5_4_eco.log --output build/evidence/margins.txt
+	  --route-log $(addprefix $(FLOW_WORK)/logs/asap7/lumut_fh/$(FLOW_VARIANT)/,5_4_eco.log 5_5_eco_mend.log) \
+  --output build/evidence/margins.txt
 
 # Survivors of the mutant draw, each proved equivalent, outside CI
 formal-survivor30:

@@ -45,7 +45,8 @@ GLOBAL_ROUTE_INPUTS = $(FLOW_STAMPS)/cts $(call settings,MIN_ROUTING_LAYER MAX_R
 # 25 violations, which ran on one thread (runs/route/routed_trial.rst).
 DETAIL_ROUTE_END_ITERATION = 64
 DETAIL_ROUTE_INPUTS = $(FLOW_STAMPS)/global_route $(call settings,DETAIL_ROUTE_END_ITERATION)
-ECO_INPUTS = $(FLOW_STAMPS)/detail_route $(call settings,ECO_HOLD_MARGIN ENABLE_RESISTANCE_AWARE GLOBAL_ROUTE_ARGS DONT_USE) flow/eco.tcl flow/extract.tcl flow/clock_leaves.tcl flow/clock_pins.tcl flow/eco_clock.tcl flow/pre_global_route.tcl flow/timing_summary.tcl \
+ECO_INPUTS = $(FLOW_STAMPS)/detail_route $(call settings,ECO_HOLD_MARGIN ECO_MEND_HOLD_MARGIN ENABLE_RESISTANCE_AWARE GLOBAL_ROUTE_ARGS DONT_USE) \
+  flow/eco.tcl flow/eco_procs.tcl flow/eco_mend.tcl flow/extract.tcl flow/clock_leaves.tcl flow/clock_pins.tcl flow/eco_clock.tcl flow/pre_global_route.tcl flow/timing_summary.tcl \
   flow/handoff/coupling_extract.tcl flow/handoff/coupling_spef.py flow/handoff/load.tcl flow/geometry.tcl flow/final_report.tcl
 FINAL_INPUTS = $(FLOW_STAMPS)/eco flow/final_report.tcl
 
@@ -90,8 +91,14 @@ detail_route: global_route
 # and for the ECO's own route: with 8 ps, the closing build of 8f84df9
 # left five of bank 9's wd_in pins at -2.5 ps at FF after that route.
 export ECO_HOLD_MARGIN = 12
+# A last round on the ECO's own routed wires (flow/eco_mend.tcl) puts a
+# delay cell in front of each hold endpoint under ECO_MEND_HOLD_MARGIN ps at
+# FF and repairs slew, and routes only what it changes. It keeps
+# 5_route.odb when there is nothing to mend.
+export ECO_MEND_HOLD_MARGIN = 5
 eco: detail_route
-	$(call run-stage,eco,$(ECO_INPUTS),$(FLOW_RESULTS)/5_route.odb,run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco)
+	$(call run-stage,eco,$(ECO_INPUTS),$(FLOW_RESULTS)/5_route.odb,run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	  && $(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_mend.tcl RUN_LOG_NAME_STEM=5_5_eco_mend)
 
 # Fill, final report, netlist and GDS
 final: eco

@@ -34,7 +34,8 @@ def main():
     parser = argparse.ArgumentParser(description="Write the integration margins of the routed block.")
     parser.add_argument("--signoff", required=True, help="the sign-off run's folder")
     parser.add_argument("--final-check", required=True, help="output of flow/check_final.tcl")
-    parser.add_argument("--route-log", required=True, help="log of the last detailed route")
+    parser.add_argument("--route-log", required=True, nargs="+",
+                        help="logs of the detailed routes in their order; the last with a wire summary counts")
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
     problems = []
@@ -66,13 +67,17 @@ def main():
             lines.append(found.group(0))
     lines.append("")
 
-    with open(args.route_log) as handle:
-        route = handle.read()
+    route = ""
+    for path in args.route_log:
+        with open(path) as handle:
+            text = handle.read()
+        if re.search(r"^Total wire length = \d+ um\.$", text, re.M):
+            route = text
     lengths = re.findall(r"^Total wire length on LAYER (M\d) = (\d+) um\.$", route, re.M)
     total = re.findall(r"^Total wire length = (\d+) um\.$", route, re.M)
     vias = re.findall(r"^Total number of vias = (\d+)\.$", route, re.M)
     if not lengths or not total or not vias:
-        problems.append(f"no wire length summary in {args.route_log}")
+        problems.append(f"no wire length summary in {' or '.join(args.route_log)}")
     else:
         # The last summary of the log is the finished route's
         lines.append(f"Routed wire length {int(total[-1]):,} um, {int(vias[-1]):,} vias; by layer:")
