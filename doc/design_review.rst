@@ -320,3 +320,14 @@ from the sign-off run of the routed trial. They are recorded in the same form.
        margin. Hold repair stays on the ordinary extraction, and R13 still judges hold with the wires.
      - ``runs/route/reserved_coupling_eco.rst``: R13 passes on the trial's first route (+6.14 and +2.05 ps with
        the wires); the next routed trial's ``make signoff-coupling``.
+   * - R33
+     - The ECO's hold repair works on Steiner estimates for the nets that it makes. In the second routed trial of
+       26 December hold at FF fell from +12.0 ps on its estimate to -7.1 ps extracted after its route, sign-off
+       read -4.1 ps on two input paths into the ingress unit, and two hold buffers drove 328 and 322 ps of slew at
+       SS.
+     - medium
+     - A last round on the ECO's own routed wires (``flow/eco_mend.tcl``) puts a delay cell in front of each hold
+       endpoint under 5 ps at FF where setup keeps 40 ps, repairs slew and capacitance, and routes only what it
+       changed. It keeps the database when there is nothing to mend.
+     - ``runs/route/eco_mend.rst``: the round on the trial's routed database, to its route; the next routed build's
+       sign-off run.

@@ -117,3 +117,5 @@ Records:
   buffers tried on a cut copy of the block (``flow/region_route.tcl``).
 - ``route/routed_trial2.rst``: the second routed trial of 26 December, from a clean clone to the sign-off verdict,
   with the clock-pin fixes, the scan-enable and fabric clock leaves and the ECO with the reserved-track wires.
+- ``route/eco_mend.rst``: why hold fell after the ECO's route, and the last ECO round on the routed wires, run on
+  the second routed trial's database.

@@ -1,0 +1,52 @@
+Last ECO round on the routed wires
+==================================
+
+The ECO repairs hold on parasitics extracted from the first route, with Steiner estimates for the nets that its
+repair makes. In the second routed trial of 26 December (run record "Routed trial of 26 December, second") those
+nets came out of the ECO's route with less delay than their estimates, and hold at FF fell from +12.0 ps to
+-7.1 ps::
+
+  ECO result: fast hold                             12.01           -7.12           0.00          -18.99
+  hold22093/Y                           320.00  330.12  -10.12 (VIOLATED)
+  hold22071/Y                           320.00  323.87   -3.87 (VIOLATED)
+
+Sign-off read -4.1 ps at FF on ``s_axis_tvalid`` to ``u_parser.u_ingress.ingress_stall`` and ``input_valid``, two
+paths that had no hold buffer, and the two slews above (328 and 322 ps at SS). A cause that was checked and ruled
+out: the register that the port budgets count from. The ECO's SDC took ``u_book.u_event_queue.entries[1469]`` and
+sign-off took ``entries[952]``, but on the final database they arrive 0.9 ps apart at FF, against the 18 ps lost.
+
+Fix
+---
+
+``flow/eco_mend.tcl`` runs after ``flow/eco.tcl`` in the ECO stage. It extracts the ECO's routed database, counts
+the hold endpoints under ``ECO_MEND_HOLD_MARGIN`` (5 ps) at FF and the slew and capacitance violators, and keeps the
+database when there are none. Otherwise it repairs slew and capacitance, puts an HB1 delay cell in front of each hold
+endpoint under the margin where setup keeps 40 ps, legalizes only what changed, routes only the changed nets and
+extracts the result again. The ECO's constraints, extraction, legalization, incremental route and writing are now
+procedures in ``flow/eco_procs.tcl``, which both scripts use.
+
+Run on the trial's database
+---------------------------
+
+The round ran on a copy of the trial's work folder with ``make orfs-run RUN_SCRIPT=flow/eco_mend.tcl
+RUN_LOG_NAME_STEM=5_5_eco_mend NUM_CORES=4``, beside the trial's sign-off checks and a CI run::
+
+  ECO mend before: fast hold  WNS    -7.12 ps  TNS     -18.99 ps
+  ECO mend: 12 hold endpoints under 5 ps at FF, 2 slew and 0 capacitance violators
+  ECO hold mend: u_parser.u_ingress.ingress_stall$_SDFF_PP0_/D, hold -7.1 ps, setup 298.4 ps
+  ECO hold mend: u_parser.u_ingress.input_valid$_SDFF_PN0_/D, hold -6.8 ps, setup 300.3 ps
+  ECO hold mend: u_book.gen_bank[18].u_bank.u_macro/addr_in[3], hold -2.1 ps, setup 191.4 ps
+  ECO mend: 14 delay cells put in front of hold endpoints
+  ECO mend estimate: slow setup WNS     7.37 ps  TNS       0.00 ps
+  ECO mend estimate: fast hold  WNS     5.43 ps  TNS       0.00 ps
+
+repair_design resized three drivers and added three buffers for the two slews. The route's first iteration over the
+block took 39 minutes on 4 threads and left 188 violations for the next iterations::
+
+  [INFO DRT-0199]   Number of violations = 188.
+  [INFO DRT-0267] cpu time = 02:27:33, elapsed time = 00:38:59, memory = 13054.50 (MB), peak = 13504.21 (MB)
+
+Not checked when this record was written: the end of the round's route, its extracted result, and the sign-off
+command's slack, electrical and R13 results on the mended database. The stage's time in a full build, where the
+round routes on 12 threads, is not measured; the ECO's own route took 2,611 s on 12 threads for 1,844 nets, most of
+it in two passes over the whole block, and this round's route makes the same passes.

@@ -141,13 +141,14 @@ detailed routing: it repairs slew, capacitance, setup and hold on parasitics ext
 session of their own, `flow/extract.tcl`), with Steiner estimates for the nets that the repair makes or changes, puts
 delay cells in front of hold endpoints that the repair leaves, legalizes only what changed, takes the wires off only
 the nets whose pins changed or moved and routes those globally and in detail over the other nets' wires. Its log gives
-the estimate before its route beside the extraction after it. Before its repair it pads the early leaves of port
-registers and delays the clock of registers that capture failing setup paths, on the routed arrivals
-(`flow/clock_leaves.tcl`). Its hold repair also sees the shift-mode bound on `core_rst_n`. The global routes use
-resistance-aware layer assignment (`ENABLE_RESISTANCE_AWARE`) and keep signals on M2 to M6. The global-route stage
-repairs only slew, capacitance and wires longer than 120 um, on its own parasitics, before the first detailed route.
-After global placement the placement stage moves each bank's select gates next to its read pins
-(`flow/select_gates.tcl`) and adds the spare cells (`flow/spare_cells.tcl`).
+the estimate before its route beside the extraction after it. A last round (`flow/eco_mend.tcl`) then puts a delay
+cell in front of each hold endpoint left under 5 ps at FF and repairs slew on the ECO's own routed wires, and routes
+what it changed. Before its repair it pads the early leaves of port registers and delays the clock of registers that
+capture failing setup paths, on the routed arrivals (`flow/clock_leaves.tcl`). Its hold repair also sees the
+shift-mode bound on `core_rst_n`. The global routes use resistance-aware layer assignment (`ENABLE_RESISTANCE_AWARE`)
+and keep signals on M2 to M6. The global-route stage repairs only slew, capacitance and wires longer than 120 um, on
+its own parasitics, before the first detailed route. After global placement the placement stage moves each bank's
+select gates next to its read pins (`flow/select_gates.tcl`) and adds the spare cells (`flow/spare_cells.tcl`).
 
 ## Layout of the repository
 
@@ -193,7 +194,9 @@ Open:
 
 - Hold after the ECO's route: the second routed trial missed hold at FF by 4.1 ps on two input paths, and two hold
   buffers drove 328 and 322 ps of slew at SS. The hold repair works on Steiner estimates for the nets that it makes,
-  and the routed wires of those nets have less delay (`runs/route/routed_trial2.rst`).
+  and the routed wires of those nets have less delay (`runs/route/routed_trial2.rst`). The ECO's last round on its own routed wires
+  (review case R33, `runs/route/eco_mend.rst`) put 14 delay cells in front of those endpoints and mended both slews
+  on the trial's database on its estimates; no sign-off run has judged its result yet.
 - Review case R13 now fails on hold only, by the block's own miss and 2.8 ps more with the clock nets' coupling
   doubled. The ECO repairs setup with the reserved-track wires counted (review case R32,
   `runs/route/reserved_coupling_eco.rst`), and setup with the wires is met.
