@@ -40,13 +40,39 @@ RUN_LOG_NAME_STEM=5_5_eco_mend NUM_CORES=4``, beside the trial's sign-off checks
   ECO mend estimate: slow setup WNS     7.37 ps  TNS       0.00 ps
   ECO mend estimate: fast hold  WNS     5.43 ps  TNS       0.00 ps
 
-repair_design resized three drivers and added three buffers for the two slews. The route's first iteration over the
-block took 39 minutes on 4 threads and left 188 violations for the next iterations::
+repair_design resized three drivers and added three buffers for the two slews. The route took 4,657 s on 4
+threads for 35 nets, 72 minutes in two passes over the whole block (39 and 33 minutes), and left no violation. The
+round's own lines after its route, on the extracted wires::
 
-  [INFO DRT-0199]   Number of violations = 188.
-  [INFO DRT-0267] cpu time = 02:27:33, elapsed time = 00:38:59, memory = 13054.50 (MB), peak = 13504.21 (MB)
+  ECO route: 35 nets routed, 0 violations left, 4657 s
+  Clock pins: every clock pin driven after the ECO mend
+  ECO mend after: slow setup WNS     7.66 ps  TNS       0.00 ps
+  ECO mend after: slow hold  WNS    18.30 ps  TNS       0.00 ps
+  ECO mend after: fast setup WNS   159.19 ps  TNS       0.00 ps
+  ECO mend after: fast hold  WNS     5.09 ps  TNS       0.00 ps
+  ECO mend: 14 hold cells added, 3284 in all
+  ECO mend: 35 nets routed, 0 route violations, route 4657 s, stage 4896 s wall time on 4 threads
 
-Not checked when this record was written: the end of the round's route, its extracted result, and the sign-off
-command's slack, electrical and R13 results on the mended database. The stage's time in a full build, where the
-round routes on 12 threads, is not measured; the ECO's own route took 2,611 s on 12 threads for 1,844 nets, most of
-it in two passes over the whole block, and this round's route makes the same passes.
+No pin is over the slew or capacitance limit after the round.
+
+.. list-table::
+   :header-rows: 1
+
+   * - On the ECO's extraction
+     - After the ECO
+     - After the last round
+   * - Setup at SS
+     - +7.37 ps
+     - +7.66 ps
+   * - Hold at FF
+     - -7.12 ps
+     - +5.09 ps
+   * - Pins over the slew limit
+     - 2
+     - 0
+   * - Hold cells
+     - 3,270
+     - 3,284
+
+Not checked when this record was written: the sign-off command's slack, electrical and R13 results on the mended
+database, and the round's time in a full build on 12 threads, expected at about a third of the 72 minutes above.

@@ -195,8 +195,9 @@ Open:
 - Hold after the ECO's route: the second routed trial missed hold at FF by 4.1 ps on two input paths, and two hold
   buffers drove 328 and 322 ps of slew at SS. The hold repair works on Steiner estimates for the nets that it makes,
   and the routed wires of those nets have less delay (`runs/route/routed_trial2.rst`). The ECO's last round on its own routed wires
-  (review case R33, `runs/route/eco_mend.rst`) put 14 delay cells in front of those endpoints and mended both slews
-  on the trial's database on its estimates; no sign-off run has judged its result yet.
+  (review case R33, `runs/route/eco_mend.rst`), run on the trial's database, put 14 delay cells in front of those
+  endpoints and mended both slews: +5.09 ps of hold at FF and no pin over the slew limit on its extracted wires,
+  setup +7.66 ps at SS. No sign-off run has judged its result yet.
 - Review case R13 now fails on hold only, by the block's own miss and 2.8 ps more with the clock nets' coupling
   doubled. The ECO repairs setup with the reserved-track wires counted (review case R32,
   `runs/route/reserved_coupling_eco.rst`), and setup with the wires is met.
