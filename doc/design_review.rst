@@ -329,5 +329,5 @@ from the sign-off run of the routed trial. They are recorded in the same form.
      - A last round on the ECO's own routed wires (``flow/eco_mend.tcl``) puts a delay cell in front of each hold
        endpoint under 5 ps at FF where setup keeps 40 ps, repairs slew and capacitance, and routes only what it
        changed. It keeps the database when there is nothing to mend.
-     - ``runs/route/eco_mend.rst``: on the trial's routed database, hold +5.09 ps at FF and no slew violator after
-       the round's route; the next routed build's sign-off run.
+     - ``runs/route/eco_mend.rst``: on the trial's routed database the sign-off command's slack and electrical
+       checks pass after the round (hold +7.22 ps); the next routed build's full sign-off run.

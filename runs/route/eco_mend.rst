@@ -74,5 +74,12 @@ No pin is over the slew or capacitance limit after the round.
      - 3,270
      - 3,284
 
-Not checked when this record was written: the sign-off command's slack, electrical and R13 results on the mended
-database, and the round's time in a full build on 12 threads, expected at about a third of the 72 minutes above.
+The final stage (``make orfs-do-finish``) then ran on the mended database, and the sign-off command's slack and
+electrical checks passed on it (``signoff run signoff/lumut_fh.toml --only slack,electrical -j 12``)::
+
+  PASS  electrical   13 of 13 items passed, 138 s
+  PASS  slack        45 of 45 items passed, 138 s
+  figures: period_ns=0.85333 setup_slack_ns=0.00766 hold_slack_ns=0.00722
+
+Not checked: R13 and the other sign-off checks on the mended database, and the round's time in a full build on 12
+threads, expected at about a third of the 72 minutes above.

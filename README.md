@@ -197,7 +197,8 @@ Open:
   and the routed wires of those nets have less delay (`runs/route/routed_trial2.rst`). The ECO's last round on its own routed wires
   (review case R33, `runs/route/eco_mend.rst`), run on the trial's database, put 14 delay cells in front of those
   endpoints and mended both slews: +5.09 ps of hold at FF and no pin over the slew limit on its extracted wires,
-  setup +7.66 ps at SS. No sign-off run has judged its result yet.
+  setup +7.66 ps at SS. The sign-off command's slack (45 of 45) and electrical (13 of 13) checks pass on the mended
+  database, with hold +7.22 ps; its other checks and R13 were not run on it.
 - Review case R13 now fails on hold only, by the block's own miss and 2.8 ps more with the clock nets' coupling
   doubled. The ECO repairs setup with the reserved-track wires counted (review case R32,
   `runs/route/reserved_coupling_eco.rst`), and setup with the wires is met.
