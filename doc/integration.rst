@@ -7,6 +7,26 @@ pins face the MAC on the west edge, its event pins face the price-level neighbor
 clock, reset and test pins are on the south edge. The ports, registers, event format and reset rules are given in the
 interface specification, *Lumut-FH interface*, and the design in the specification, *Lumut-FH specification*.
 
+Block figures
+-------------
+
+The figures below come from one build, which their first line names. ``scripts/integration_figures.py`` writes them
+from that build's sign-off report, the hand-off arrival files, the abstract check's log and the flow's list of scan
+chains, and stops with an error if any of them is missing or has a line that it cannot read::
+
+   python3 scripts/integration_figures.py --report build/signoff/lumut_fh/report.json \
+     --arrivals build/handoff/work --lef-log build/handoff/work/check_lef.log \
+     --scan-chains build/flow/results/asap7/lumut_fh/banks20/scan_chains.tsv \
+     --run "the release 1.1 build" --output doc/integration_figures.rst
+
+The mean arrival is the sign-off command's mean clock arrival over the registers of that clock, with the block's
+parasitics and without derates. The reference register is the register that the hand-off SDC counts each port
+budget of that clock from (section Constraints): its late arrival sets the ``-max`` delays and its early arrival the
+``-min`` delays. The timing models carry the insertion delay in their arcs, so a top level that reads the models needs
+no latency of its own for the block; one that times the netlist flat gets it from the SPEF.
+
+.. include:: integration_figures.rst
+
 Hand-off views
 --------------
 
@@ -62,13 +82,13 @@ runs the checks described below.
      - ``handoff_files.txt``, every file above with its size and the command that wrote it
      - ``handoff-list``
 
-``make signoff`` builds every view from the routed block and runs their checks. On the closing build of the
-project's run record (``runs/signoff/closing_run.rst``, commit 50f8e02) every view was written; the SDC, budget,
-LEF and damaged-copy checks passed, and the timing-model check failed: the slow and fast models gave ``evt_valid``
-and ``s_axis_tready`` a clock-to-output 37.6 and 30.1 ps (slow) longer than the netlist with its SPEF. The cause was
-the output pins' capacitance in the model (below); with it cleared, the same build's models passed the check at SS
-and FF. That block is not signed off, and its timing misses are listed in the README. Every SRAM timing figure in these views rests on the kit's typical-only macro Liberty and is
-an estimate.
+``make signoff`` builds every view from the routed block and runs their checks. On the second routed trial of 26
+December (run record ``runs/route/routed_trial2.rst``) every view was written and every hand-off check passed in
+2,015 s: each SDC file was read without a message, the port slacks of the block's own SDC and of the hand-off files
+agreed, the timing models agreed with the netlist and its SPEF within 5 ps, the abstract kept every reserved track
+open, and every damaged copy was rejected. That trial is not signed off: it missed hold at FF by 4.1 ps on two input
+paths before the ECO's last round was added to the flow. Every SRAM timing figure in these views rests on the kit's
+typical-only macro Liberty and is an estimate.
 
 Parasitics
 ~~~~~~~~~~
@@ -153,6 +173,17 @@ a reserved track than half the M7 width plus the M7 spacing (0.048 um), or when 
 alone. ``make handoff-check-damaged`` gives each of these checks a damaged copy of its view and fails unless every
 check rejects it for the damage made.
 
+Pin order
+~~~~~~~~~
+
+``pins/lumut_fh.pins`` fixes the order of every signal pin, one pin a line with its edge: the ingress pins on the west
+edge and the event pins on the east edge on M4, south to north, and the AHB-Lite, clock, reset and test pins on the
+south edge on M5, west to east, 0.96 um apart with ``core_clk`` under the middle of the block's spine. The floorplan
+stage places the pins from this file and stops if a port is missing from it, listed twice or not in the design, and
+``make handoff-pins`` copies it unchanged into the views. The west and east pins are spread over the middle 90% of the
+core's height, so their positions follow from the file and the die. Take the positions themselves from the LEF
+abstract, and keep the neighbours' pins in the same order, so that the buses between them do not cross.
+
 Placement on the chip
 ---------------------
 
@@ -196,12 +227,10 @@ Power
 The block's power pins are its M9 straps, ``VDD`` and ``VSS``. Signals use M2 to M7 and the grid uses M8 and M9.
 The block meets a static IR-drop limit of 3% of each rail (18.9 mV at 0.63 V) from its M9 pins down, taking each
 of the 20 order-table macros at 3 mW and each of the two subscription macros at 2 mW, 64 mW of macro load in all.
-Because the drops of the two levels add, the top level must meet its own share up to the M9 pins separately. On the
-release 1.0 build (``runs/signoff/release_run.rst``) the sign-off drop was 3.99% on VDD and 4.25% on VSS, over that
-limit, with bumps 60 um apart on each rail over the M9 straps. The grid of commit 3b48a46 (0.12 um M5 straps) read
-2.77% on VDD and 2.32% on VSS on the second closing build of 25 December (``runs/signoff/closing_run3.rst``), so the
-block uses nearly all of its 3% share. The power on that build's workload run was 156.5 mW at SS, most of it the
-macros' stated loads (an estimate).
+The sign-off command's drop analysis feeds the grid from bumps 60 um apart on each rail over the M9 straps. The
+block's drop of the build under *Block figures* is in that table. Because the drops of the two levels add, the top
+level must meet its own share up to the M9 pins separately, and the block takes nearly all of its 3%: the top level
+has no part of it to spare. The macros' loads are the project's estimates, not characterized figures.
 
 Scan
 ----
@@ -222,8 +251,45 @@ Scan
 
 Both ``test_mode`` and ``scan_en`` must be held low in functional operation. The chains are built from ``SDFH``
 cells, which have only an inverting output, so every chain inverts, and your patterns must allow for it. The chains
-are stitched after placement. Until then ``scan_out`` is tied low; on the closing build each core chain holds 617 flops. Each
-scan port has a 3.0 ns budget each way in shift mode.
+are stitched after placement. Until then ``scan_out`` is tied low. The chain lengths of a build are under *Block
+figures*; another placement can give other lengths. Each scan port has a 3.0 ns budget each way in shift mode.
+
+What the block does not time
+----------------------------
+
+Sign-off times two modes, functional (``test_mode`` and ``scan_en`` low) and shift (both high), each at SS, TT and
+FF. The following are outside both, and the top level or the test program must answer for them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Not timed
+     - Why, and what to do
+   * - Transitions of ``scan_en`` and ``test_mode``
+     - Both modes hold them constant by case analysis, so no path from either port is timed: not to the scan flops'
+       SE pins, and not through the scan-enable buffer trees to the clock gates' SE pins (26 nets, 273 buffers on
+       the second routed trial of 26 December). The delay of those trees has not been measured, so the block gives
+       no bound on how close to a clock edge either port may change. Change them with the clocks stopped, or at
+       shift speed well away from the edges. The block has no at-speed launch-off-shift or capture.
+   * - Capture in test (``test_mode`` high, ``scan_en`` low)
+     - Not a sign-off mode. Its paths are the functional ones, timed at full rate in the functional mode, except the
+       core reset, which reaches the flops through the synchronizer bypass. ``core_rst_n`` is a timed input of the
+       shift mode (3.0 ns budget, ``test_mode`` high); whether its path through the bypass to the flops' D pins stays
+       timed there while ``scan_en`` is high has not been checked.
+   * - Hold from ``core_rst_n``
+     - The release passes the two-stage synchronizer. Its assertion is bounded to one core period from the pin
+       (``set_max_delay``, no clock latency).
+   * - Hold between ``core_clk`` and ``ahb_hclk``
+     - Every crossing passes a two-stage synchronizer with its data held. The data is bounded to one core period each
+       way (``set_max_delay -ignore_clock_latency``).
+   * - Setup into ``scan_in`` and out of ``scan_out`` in the functional mode
+     - The scan flops ignore SI while ``scan_en`` is low, and nothing reads the chain tails. Their hold checks stay.
+   * - Coupling from the top level's wires on the reserved M7 tracks
+     - Sign-off extracts the block with those tracks empty. Review case R13 (section *What the top level must
+       budget*) times it separately.
+   * - The SRAM macros' own timing at SS and FF
+     - The kit gives the macros a typical view only. Sign-off derates their delays and checks by 10% each way,
+       twice the cells' 5%.
 
 Spare cells
 -----------
@@ -340,9 +406,9 @@ What the top level must budget
    * - Reserved M7 tracks
      - The top level's buses on every third M7 track, aligned as described above
 
-The port budgets are counted from the mean clock arrival at the block's port registers. The block's clock insertion
-delay, which the top level's tree must balance against the MAC and the neighbor, comes with the timing model; on the
-release 1.0 build the mean arrival of ``core_clk`` at the port registers was 534.4 ps at SS and 344.3 ps at FF.
+The port budgets are counted from the clock arrival at each clock's reference register (section *Block figures*).
+The block's clock insertion delay, which the top level's tree must balance against the MAC and the neighbor, comes
+with the timing model; its figures at each corner are under *Block figures*.
 
 Sign-off extracts the block's M7 wires with the reserved tracks empty, so the coupling from the top level's buses on
 those tracks is not in its timing. ``make reserved-coupling`` covers that case (review case R13) on a copy of the

@@ -651,6 +651,30 @@ buffer nor another buffer or inverter.
 A release is judged against the new target. The hold limit itself, no negative hold slack at any corner, is
 unchanged.
 
+ECO
+~~~
+
+The ECO stage runs after the first detailed route, on parasitics extracted from the routed wires in a session of
+their own. It repairs slew, capacitance, setup and hold, with a 3 ps setup margin in the ordinary view and in the two
+views of review case R13 that count the reserved-track wires, and a 12 ps hold margin at FF. It legalizes only the
+cells that it changed, takes the wires off only the nets whose pins changed or moved, and routes those globally and in
+detail over the other nets' wires.
+
+The repair times the nets that it makes or changes on Steiner estimates, since they have no wires yet. Those nets
+came out of the route with less delay than their estimates, and the ECO's hold at FF lost 10.2 ps (+12.00 to
++1.83 ps) in the routed trial of 26 December, 9.1 ps (+12.00 to +2.93 ps) on its database with the reserved-track
+views, and 19.1 ps (+12.01 to -7.12 ps) in the second routed trial (run records "Routed trial of 26 December", "ECO
+with the reserved-track wires" and "Routed trial of 26 December, second"). The gap is not corrected at its cause:
+the estimates are not calibrated against the routed wires, and a larger hold margin would put more delay cells on
+paths that end up with enough hold.
+
+A last round answers the gap after the route instead. It extracts the ECO's routed database, puts an ``HB1`` delay
+cell in front of each hold endpoint left under 5 ps at FF where setup keeps at least 40 ps, repairs slew and
+capacitance, and routes only what it changed. On the second routed trial's database it placed 14 delay cells and
+ended with hold +5.09 ps at FF and setup +7.66 ps at SS on its own extraction (run record "Last ECO round on the
+routed wires"). Its own new nets are again timed on estimates before their route; the round's extraction after the
+route is what its log reports, and the sign-off run judges the result.
+
 Verification
 ------------
 
