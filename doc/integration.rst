@@ -268,9 +268,13 @@ FF. The following are outside both, and the top level or the test program must a
    * - Transitions of ``scan_en`` and ``test_mode``
      - Both modes hold them constant by case analysis, so no path from either port is timed: not to the scan flops'
        SE pins, and not through the scan-enable buffer trees to the clock gates' SE pins (26 nets, 273 buffers on
-       the second routed trial of 26 December). The delay of those trees has not been measured, so the block gives
-       no bound on how close to a clock edge either port may change. Change them with the clocks stopped, or at
-       shift speed well away from the edges. The block has no at-speed launch-off-shift or capture.
+       the second routed trial of 26 December). ``scripts/scan_enable_arrivals.tcl`` measures the arrival of a
+       ``scan_en`` change at every SE pin, launched at a ``core_clk`` edge with no input delay. On that trial's
+       final database it arrives at the 9,966 scan flops' SE pins between 10.8 and 2,525.2 ps at SS and 6.7 and
+       1,761.4 ps at FF, the latest behind a chain of about 30 repeaters to the event queue, and at the 708 clock
+       gates' SE pins between 468.4 and 1,434.0 ps at SS. Setup and hold at those pins are not checked. Change
+       ``scan_en`` with the clocks stopped, or at least 2.6 ns plus the flops' setup time ahead of the next edge at
+       SS; ``test_mode`` was not measured. The block has no at-speed launch-off-shift or capture.
    * - Capture in test (``test_mode`` high, ``scan_en`` low)
      - Not a sign-off mode. Its paths are the functional ones, timed at full rate in the functional mode, except the
        core reset, which reaches the flops through the synchronizer bypass. ``core_rst_n`` is a timed input of the

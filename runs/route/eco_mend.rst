@@ -81,5 +81,15 @@ electrical checks passed on it (``signoff run signoff/lumut_fh.toml --only slack
   PASS  slack        45 of 45 items passed, 138 s
   figures: period_ns=0.85333 setup_slack_ns=0.00766 hold_slack_ns=0.00722
 
-Not checked: R13 and the other sign-off checks on the mended database, and the round's time in a full build on 12
-threads, expected at about a third of the 72 minutes above.
+Review case R13 (``make reserved-coupling-check -j2 NUM_CORES=2`` on the same copy, 8 minutes) then passed on the
+mended database::
+
+  R13 PASS: no negative slack with the reserved-track wires
+  Worst slack (ps)                          without wires  with wires  change
+  setup at SS, x2                                     7.59        6.13   -1.46
+  setup at SS, x2, clock nets x0                      7.59        8.39    0.80
+  hold at FF, x0                                      7.17        7.65    0.47
+  hold at FF, x0, clock nets x2                       7.17        7.12   -0.05
+
+Not checked: the other sign-off checks on the mended database, and the round's time in a full build on 12 threads,
+expected at about a third of the 72 minutes above.
