@@ -19,8 +19,8 @@ chains, and stops with an error if any of them is missing or has a line that it 
      --scan-chains build/flow/results/asap7/lumut_fh/banks20/scan_chains.tsv \
      --run "the release 1.1 build" --output doc/integration_figures.rst
 
-The mean arrival is the sign-off command's mean clock arrival over the registers of that clock, with the block's
-parasitics and without derates. The reference register is the register that the hand-off SDC counts each port
+The mean arrival is the sign-off command's figure ``clock_arrival_<clock>_func_<corner>_ns``, its mean clock arrival
+at the registers of that clock on the block's parasitics. The reference register is the register that the hand-off SDC counts each port
 budget of that clock from (section Constraints): its late arrival sets the ``-max`` delays and its early arrival the
 ``-min`` delays. The timing models carry the insertion delay in their arcs, so a top level that reads the models needs
 no latency of its own for the block; one that times the netlist flat gets it from the SPEF.
