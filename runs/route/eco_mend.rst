@@ -91,5 +91,26 @@ mended database::
   hold at FF, x0                                      7.17        7.65    0.47
   hold at FF, x0, clock nets x2                       7.17        7.12   -0.05
 
-Not checked: the other sign-off checks on the mended database, and the round's time in a full build on 12 threads,
-expected at about a third of the 72 minutes above.
+The whole sign-off run then ran on the same copy, after ``make orfs-do-gds`` wrote the GDS of the mended database
+again (``signoff run signoff/lumut_fh.toml -j 3``, 76.6 minutes beside the release build). Every check that it
+judged passed except record, which compares against the figures of the third closing build because the run was made
+without ``--record``; the copy lay under ``/var/cache``, so no lock was compared::
+
+  PASS  equiv        6 of 6 items passed, 267 s
+  PASS  lvs          7 of 7 items passed, 372 s
+  PASS  electrical   13 of 13 items passed, 600 s
+  PASS  slack        45 of 45 items passed, 605 s
+  PASS  ir           2 of 2 items passed, 1246 s
+  PASS  rtl          7 of 7 items passed, 1678 s
+  PASS  clocks       16 of 16 items passed, 1834 s
+  PASS  gatesim      24 of 24 items passed, 2372 s
+  PASS  mutants      2 of 2 items passed, 3481 s
+  PASS  drc          3 of 3 items passed, 4588 s
+  FAIL  record       13 of 18 items passed, 0 s
+          fail setup_slack_ns: 0.00766, recorded as -0.024861 (within 0.0171)
+          fail synth_cells: 45235, recorded as 42619 (within 852)
+          fail wire_length_um: 1.1858e+06, recorded as 1.2795e+06 (within 2.56e+04)
+  SIGNOFF FAIL lumut_fh (not signed off): 27 passed; failed: record; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Not checked here: the round's time in a full build on 12 threads, expected at about a third of the 72 minutes
+above, and the project's own checks of ``make signoff`` other than R13.
