@@ -15,7 +15,7 @@ STAGES = [
     ("cts", ("4_",)),
     ("global_route", ("5_1_",)),
     ("detail_route", ("5_2_", "5_3_")),
-    ("eco", ("5_4_",)),
+    ("eco", ("5_4_", "5_5_")),
     ("final", ("6_",)),
 ]
 ELAPSED = re.compile(r"Elapsed time: (?:(\d+):)?(\d+):(\d+(?:\.\d+)?)\[h:\]min:sec")
@@ -72,6 +72,13 @@ def main():
         total += seconds
         print(f"{stage:14} {seconds:8.0f}  {', '.join(steps) if steps else 'no log'}")
     print(f"{'flow':14} {total:8.0f}")
+
+    # A step log that no stage claims would leave its time out of the total
+    claimed = tuple(stem for _, stems in STAGES for stem in stems)
+    unclaimed = [name for name in logs if not name.startswith(claimed)]
+    if unclaimed:
+        print(f"Flow stage times: no stage claims {', '.join(unclaimed)}")
+        sys.exit(1)
 
 
 if __name__ == "__main__":
