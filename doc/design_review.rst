@@ -1,14 +1,15 @@
 Lumut-FH design review
 ======================
 
-The plan was reviewed against the requirements before design work began, by reviewers who had no part in it. Each
+The plan was reviewed against the requirements before design work began, apart from its writing. Each
 finding below was shown with a concrete failing case, and the plan was then fixed. Findings R1 to R10 come from that
 review. R11 to R13 are further cases in the reset and layout plans, R14 comes from the change of the bank count after
 the first synthesis, and R15 from the check of clock-gate enables on the routed block. R16 to R19 come from the
 closing builds of release 1.0's successors and from a fresh review of sections Channels, Budgets and Return stage of
-the specification, made before the return tree was rebuilt. R20 to R27 come from the third closing build and from
-a second fresh review of sections Channels and Return stage, made before the reductions were rebuilt, and R28 and later
-from the sign-off run of the routed trial. They are recorded in the same form.
+the specification, made before the return tree was rebuilt. R20 to R27 come from the third closing build and from a
+second fresh review of sections Channels and Return stage, made before the reductions were rebuilt, R28 to R33 from
+the sign-off runs of the routed trials, and R34 from a measurement on the second trial's database. They are recorded
+in the same form.
 
 .. list-table::
    :header-rows: 1
@@ -329,5 +330,18 @@ from the sign-off run of the routed trial. They are recorded in the same form.
      - A last round on the ECO's own routed wires (``flow/eco_mend.tcl``) puts a delay cell in front of each hold
        endpoint under 5 ps at FF where setup keeps 40 ps, repairs slew and capacitance, and routes only what it
        changed. It keeps the database when there is nothing to mend.
-     - ``runs/route/eco_mend.rst``: on the trial's routed database the sign-off command's slack and electrical
-       checks pass after the round (hold +7.22 ps); the next routed build's full sign-off run.
+     - ``runs/route/eco_mend.rst``: on the trial's routed database every judged sign-off check passes after the
+       round, and R13 with it. ``runs/signoff/release_1_1.rst``: in the release 1.1 build the round put 14 delay
+       cells and the build signed off (hold +7.22 ps at FF, no pin over the slew limit).
+   * - R34
+     - Both timing modes hold ``scan_en`` constant, so no path from it is timed. On the second routed trial's
+       database a ``scan_en`` change reaches the scan flops' SE pins up to 2,525 ps after a core clock edge at SS,
+       through a chain of about 30 BUFx24 and BUFx16f repeaters that the flow's slew repair strung along the net
+       to the event queue.
+     - low
+     - No change before release 1.1. At the 100 MHz shift clock the delay fits within a period, and the
+       integration notes (section What the block does not time) give the test program the measured arrivals and
+       the rule to change ``scan_en`` with the clocks stopped or 2.6 ns and a setup time ahead of the next edge.
+       A timed scan-enable tree, and a mode that times the change, remain open.
+     - ``scripts/scan_enable_arrivals.tcl`` on the trial's final database and hand-off SPEF, slow and fast
+       corners.

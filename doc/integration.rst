@@ -82,13 +82,12 @@ runs the checks described below.
      - ``handoff_files.txt``, every file above with its size and the command that wrote it
      - ``handoff-list``
 
-``make signoff`` builds every view from the routed block and runs their checks. On the second routed trial of 26
-December (run record ``runs/route/routed_trial2.rst``) every view was written and every hand-off check passed in
-2,015 s: each SDC file was read without a message, the port slacks of the block's own SDC and of the hand-off files
-agreed, the timing models agreed with the netlist and its SPEF within 5 ps, the abstract kept every reserved track
-open, and every damaged copy was rejected. That trial is not signed off: it missed hold at FF by 4.1 ps on two input
-paths before the ECO's last round was added to the flow. Every SRAM timing figure in these views rests on the kit's
-typical-only macro Liberty and is an estimate.
+``make signoff`` builds every view from the routed block and runs their checks. On the release 1.1 build (run record
+``runs/signoff/release_1_1.rst``, signed off) every view was written and every hand-off check passed in 1,738 s: each
+SDC file was read without a message, the port slacks of the block's own SDC and of the hand-off files agreed, the
+timing models agreed with the netlist and its SPEF within 5 ps, the abstract kept every reserved track open, and
+every damaged copy was rejected. Every SRAM timing figure in these views rests on the kit's typical-only macro
+Liberty and is an estimate.
 
 Parasitics
 ~~~~~~~~~~
@@ -430,5 +429,6 @@ of setup at SS and 6.1 ps of hold at FF on the worst paths; 795 nets ran 18,540 
 On the second closing build of 25 December (``runs/signoff/closing_run3.rst``), whose global routes are
 resistance-aware, 1,870 nets run 34,078 um of M7 beside a reserved track, and the wires cost 123.0 ps of setup at
 SS (-72.05 to -195.06 ps) and take hold at FF to -1.98 ps with the clock nets' coupling doubled
-(``runs/signoff/r13_coupling.txt``). Leave that margin on the block's paths that run on M7 under your buses, or
-keep the buses off the block until a build meets R13.
+(``runs/signoff/r13_coupling.txt``). The release 1.1 build (``runs/signoff/release_1_1.rst``) has no signal on M7
+and meets R13: with the wires, setup is +6.13 ps at SS and hold +7.12 ps at FF with the clock nets' coupling
+doubled, against +7.59 and +7.17 ps without them. That is the block's whole margin on those paths.

@@ -50,6 +50,9 @@ tree use ideal clocks, so hold is not yet repaired or judged there. Area is the 
   route/enable_leaves      clock tree and global        -15.6     -297     +11.4 SS, -12.4 FF,  0 (GR)    n/a    n/a
                            route on from the routed                       2,498 buffers
                            trial, SE and fabric leaves
+  signoff/release_1_1      clean clone of 965a2cf to    +7.66     0        +12.2 SS, +7.22 FF,  0         0      8,766
+  (release 1.1)            GDS, ECO and its last                          3,284 buffers
+                           round, SIGNOFF PASS
   =======================  ==========================  ========  =======  ===================  ========  =====  ==========
 
 Records:
@@ -119,3 +122,7 @@ Records:
   with the clock-pin fixes, the scan-enable and fabric clock leaves and the ECO with the reserved-track wires.
 - ``route/eco_mend.rst``: why hold fell after the ECO's route, and the last ECO round on the routed wires, run on
   the second routed trial's database.
+- ``signoff/release_1_1.rst``: release 1.1, one ``make signoff`` from a clean clone of 965a2cf, stage by stage, the
+  sign-off command's own lines (SIGNOFF PASS) and the project's own checks; ``signoff.csv``,
+  ``signoff/margins.txt``, ``signoff/exit_evidence.txt`` and ``signoff/lumut_fh_routed.png`` are now from that
+  build.

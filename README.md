@@ -9,65 +9,53 @@ in ASAP7 at a core clock of 1.171875 GHz, with 22 SRAM macros (20 order-table ba
 
 <img src="runs/signoff/lumut_fh_routed.png" alt="Routed slice, 20 banks" width="360">
 
-The picture is the routed block of the third closing build of 25 December (`runs/signoff/closing_run4.rst`),
-drawn by `make routed-picture` from its final database. The standard cells are coloured by unit in 3 um tiles, and
+The picture is the routed block of the release 1.1 build (`runs/signoff/release_1_1.rst`), drawn by the script of
+`make routed-picture` from its final database. The standard cells are coloured by unit in 3 um tiles, and
 the lines are the routed wires of bits 0 and 128 of the return bus (bank outputs through the return tree to the
 match register) and of the write bus (write register and channel copies to the bank inputs). The front end and the
 message queue sit against the west pins beside the subscription macros, each channel holds the select gates,
 reductions and write copies of its banks, the spine holds the lookup and update logic, and the event queue lines
 the east edge.
 
-**The design is not signed off.** Release 1.0 is still commit f60d81f (`runs/signoff/release_run.rst`, SIGNOFF FAIL,
-20 checks passed). The latest full build is the second routed trial of 26 December
-(`runs/route/routed_trial2.rst`): a clean clone of bb94a87 through `make signoff NUM_CORES=12 SIGNOFF_ARGS="-j 8"`,
-with the ECO of 580eb97. Its sign-off run gave SIGNOFF FAIL, 25 checks passed; failed: slack, electrical, record.
-Its misses:
-
-- hold -4.1 ps at FF and -0.9 ps at TT in both modes, on two input paths from `s_axis_tvalid` into the ingress
-  unit, which the ECO's hold repair passed on its estimates (+12.0 ps) and which lost 19 ps once routed;
-- 2 hold buffers over the slew limit at SS (328 and 322 ps against 320);
-- review case R13 on hold (-1.74 ps, and -4.38 ps with the clock nets' coupling doubled); setup with the wires is
-  met (+6.14 and +8.04 ps);
-- the record check, since the trial ran without `--record` against the figures of the third closing build.
-
-Setup is met at every corner (+7.37 ps at SS), and rtl, gatesim (24 of 24), clocks, structure, crossings, equiv and
-drc pass. The targets table below is still from the third closing build, the last build with recorded figures.
-
-`signoff/pending` lists the sign-off misses with their attempts. `make signoff` now ends with the sign-off command's
-verdict and counts its run as passed only on SIGNOFF PASS.
+**Release 1.1 is commit 965a2cf, signed off.** `make signoff NUM_CORES=12 SIGNOFF_ARGS="--record -j 8"` on a clean
+clone of that commit, with an empty `build/` and the locked limits compared, ended in
+`SIGNOFF PASS lumut_fh: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`, and every one
+of the project's own checks of `make signoff` passed, review case R13 included (`runs/signoff/release_1_1.rst`).
+The build took 236 minutes on 12 threads. `signoff/pending` is empty. The specification's own aim for the clock
+tree's insertion (350 ps mean, 50 ps spread) stays missed; the sign-off command sets no limit on it. Release 1.0
+(commit f60d81f, `runs/signoff/release_run.rst`) ended in SIGNOFF FAIL.
 
 ## Targets and results
 
-Every figure is from the third closing build of 25 December (`runs/signoff/closing_run4.rst`: a clone of 4ad4f10,
-from the global route on a6a70b0), recorded in `runs/signoff.csv`, unless a row says otherwise. Its sign-off run gave
-SIGNOFF FAIL, 23 checks passed; failed: rtl, slack, clocks, electrical.
+Every figure is from the release 1.1 build (`runs/signoff/release_1_1.rst`: a clean clone of 965a2cf), recorded in
+`runs/signoff.csv`, unless a row says otherwise. Its sign-off run gave SIGNOFF PASS, 28 checks passed.
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
-| Core clock, every mode and corner | 853.333 ps, no negative slack | setup -24.9 ps SS (24 endpoints), +129.5 ps TT, +214.5 ps FF (func); hold +13.9 ps SS, +7.7 ps TT, -2.2 ps FF (2 endpoints, func and shift) | signoff `slack` |
-| Port budgets | as in the specification | met; `evt_data` output +4.1 ps at SS at the least | signoff `slack` |
+| Core clock, every mode and corner | 853.333 ps, no negative slack | setup +7.66 ps SS, +102.8 ps TT, +142.7 ps FF (func), +93.5 ps SS (shift); hold +12.2 ps SS, +15.2 ps TT, +7.22 ps FF (func and shift) | signoff `slack` |
+| Port budgets | as in the specification | met (45 of 45 slack items) | signoff `slack` |
 | Lookup latency to the farthest bank | at most 7 cycles | 5 cycles at bank 0 (the farthest from the die centre) in RTL and on the final netlist; 6 for the insert of a replace | signoff `bench` and `gatesim` (`runs/signoff/exit_evidence.txt`) |
 | Sustained 100 Gb/s feed of minimum-length A, E, D | no backpressure, events match the model | 102.03 Gb/s, 0 backpressure cycles; the workload run passes on the synthesized and final netlists from four start states | signoff `bench`, `gatesim` |
 | Every bench run on RTL and netlists | BENCH PASS | 16 of 16 on RTL, 24 of 24 on the synthesized and final netlists | signoff `bench`, `gatesim` |
-| Mutants | 85% of 30, 70% of 20 in control logic | 96.7% (one more proved equivalent by the command), 95% (survivors 30 and 109 listed, both proved equivalent by `make formal-survivors`) | signoff `mutants` |
-| RTL coverage | 90% of lines and branches | 97.89% of lines, 96.89% of branches, no exclusion | signoff `coverage` |
+| Mutants | 85% of 30, 70% of 20 in control logic | 96.7% (one more proved equivalent by the command), 95% (survivors 31 and 109 listed, both proved equivalent by `make formal-survivors`) | signoff `mutants` |
+| RTL coverage | 90% of lines and branches | 97.89% of lines, 96.87% of branches, no exclusion | signoff `coverage` |
 | Equivalence, structure, crossings | pass | pass | signoff `equiv`, `structure`, `crossings` |
-| Final netlist against the RTL | pass | fail: 1,381 registers and 160 macro inputs reported differing, with 263 RTL and 85 netlist registers unmatched (cause not found; gate-level runs pass) | signoff `rtl` |
-| Scan chains | 15 core and 1 fabric chain, every flop | 16 chains (651 or 652 flops in each core chain), flushed clean on the final netlist | `make signoff-scan` |
-| Cells | at most 1.5 x 100,000 | 42,619 after synthesis (39,419 without buffers and ties), 57,019 routed | signoff `size`, `make signoff-final` |
+| Final netlist against the RTL | pass | pass: 228 of 228 outputs, 10,012 of 10,015 register next states proved, 3 compare points on 20,000 random cycles | signoff `rtl` |
+| Scan chains | 15 core and 1 fabric chain, every flop | 16 chains (655 or 656 flops in each core chain, 132 in the fabric chain), flushed clean on the final netlist | `make signoff-scan` |
+| Cells | at most 1.5 x 100,000 | 45,235 after synthesis (42,716 without buffers and ties), 58,248 placed | signoff `size` |
 | Outline | die at most 143,505 um2 | 393.120 x 365.040 um, 143,505 um2 | signoff `goals` |
-| SLVT share | at most 32% of cells | 11.9% | `make signoff-final` |
-| Clock tree, core_clk | mean insertion at most 350 ps, spread at most 50 ps (SS) | missed: 520.8 ps, 99.6 ps after repair (flow estimate) | clock-tree stage log |
-| Port-register skew | 5% of the period, 42.7 ps | 19.8 ps at SS, 14.2 ps at TT, 10.7 ps at FF | signoff `clocks` |
-| Clock-pin slew | 60 ps | 60.8 ps at TT on one pin (`u_regs.u_request_sync.meta`) | signoff `clocks` |
-| Slew and capacitance | 320 ps, Liberty | 1 pin at 335 ps at SS; capacitance met (16.5 fF at the most) | signoff `electrical` |
-| Hold buffers | fewer than 3,500 (specification, section Hold) | 3,128 (2,333 after the tree, 795 in the ECO); 3,270 in the second routed trial | stage logs, `make hold-endpoints` |
-| Static IR drop | at most 3% per rail | 2.55% VDD, 2.22% VSS | signoff `ir` |
-| Power on the workload | reported | 157.8 mW at SS | signoff `power` |
-| Reserved M7 tracks | every third track empty | no signal wire on M7 at all | `make reserved-tracks` (commit 201f5ab) |
-| Paths from input ports to clock-gate enables | none | none (881 enable pins) | `make signoff-gate-enables` |
-| Review case R13 | no negative slack with the top level's wires | fails: setup -26.7 to -45.1 ps at SS, hold -1.6 to -2.5 ps at FF | `make reserved-coupling-check` (`runs/signoff/r13_coupling.txt`) |
-| Routed wire length | reported | 1,279,481 um; M5 333,967 um, M6 147,450 um, M7 0 um | ECO stage log, signoff `routing` |
+| SLVT share | at most 32% of cells | 11.1% | `make signoff-final` |
+| Clock tree, core_clk | mean insertion at most 350 ps, spread at most 50 ps (SS) | missed: 492.1 ps, 107.6 ps after repair (flow estimate) | clock-tree stage log |
+| Port-register skew | 5% of the period, 42.7 ps | 27.0 ps at SS, 14.9 ps at TT, 15.6 ps at FF | signoff `clocks` |
+| Clock-pin slew | 60 ps | 53.7 ps at TT | signoff `clocks` |
+| Slew and capacitance | 320 ps, Liberty | met: 297.6 ps at SS at the most, 15.8 fF | signoff `electrical` |
+| Hold buffers | fewer than 3,500 (specification, section Hold) | 3,284 (2,362 after the tree, 908 in the ECO, 14 in its last round) | stage logs, `make signoff-final` |
+| Static IR drop | at most 3% per rail | 2.53% VDD, 1.62% VSS | signoff `ir` |
+| Power on the workload | reported | 159.2 mW at SS | signoff `power` |
+| Reserved M7 tracks | every third track empty | no signal wire on M7 at all | `make signoff-reserved` |
+| Paths from input ports to clock-gate enables | none | none (708 enable pins) | `make signoff-gate-enables` |
+| Review case R13 | no negative slack with the top level's wires | met: setup +6.13 ps at SS, hold +7.12 ps at FF with the wires | `make signoff-coupling` |
+| Routed wire length | reported | 1,185,796 um; M5 336,436 um, M6 159,393 um, M7 0 um | signoff `routing`, `runs/signoff/margins.txt` |
 | DRC, LVS, routing rules | clean, no class beyond a stock block's | no judged DRC marker from 258 rules, no routing rule violation, no open or short, no shape missing from the GDS | signoff `drc`, `lvs`, `routing` |
 
 ## Tools
@@ -170,9 +158,11 @@ select gates next to its read pins (`flow/select_gates.tcl`) and adds the spare 
 
 ## Status
 
-Release 1.0 is commit f60d81f, with the verdict SIGNOFF FAIL from `make signoff` on a clean checkout of that commit
-(`runs/signoff/release_run.rst`). The third closing build of 25 December (`runs/signoff/closing_run4.rst`) ran the
-flow of 4ad4f10, from the global route on a6a70b0.
+Release 1.1 is commit 965a2cf, with the verdict SIGNOFF PASS from `make signoff` on a clean clone of that commit with
+the locked limits compared (`runs/signoff/release_1_1.rst`). Release 1.0 is commit f60d81f, which ended in SIGNOFF
+FAIL (`runs/signoff/release_run.rst`). Commits after 965a2cf change records, documents and reporting scripts only
+(the stage-time listing, the integration figures and the scan-enable probe), none of the RTL, the constraints or the
+flow's stages.
 
 Closed:
 
@@ -180,47 +170,46 @@ Closed:
   messages and of the update pipeline.
 - The RTL at 20 banks, frozen at 0e3791c and changed since for reasons from reports and failing tests (the event
   queue as a ring, 1af26fe and 1e9d66f; the ingress register on the free clock, f89f9fb; the return tree along the
-  floorplan and the write copies, 2332978), with the reference model, the generated cases and the testbench.
-- The flow from a clean checkout to GDS, the ECO stage, the hand-off views and `make signoff`, which runs the
-  sign-off command and the project's own checks, goes on after a failing check and ends with the verdict.
-- Routing, DRC and LVS of the routed block, static IR drop, capacitance, the output budgets, port-register skew and
-  hold at SS and TT: met in the third closing build.
-- No input port reaches a clock-gate enable (review case R15), and no signal runs on M7: met in the third closing
-  build.
-- The final netlist against the RTL (`rtl`), the 24 gate-level runs, structure, crossings, equiv, clocks, drc,
-  the hand-off views and their checks: pass in the second routed trial of 26 December.
+  floorplan and the write copies, 2332978; the copies' registered channel decode, afd8557), with the reference
+  model, the generated cases and the testbench.
+- The flow from a clean checkout to GDS, the ECO stage with its last round on its own routed wires, the hand-off
+  views and `make signoff`, which runs the sign-off command and the project's own checks, goes on after a failing
+  check and ends with the verdict.
+- Every check of the sign-off command in the release 1.1 build: slack at every mode and corner (setup +7.66 ps at
+  SS, hold +7.22 ps at FF), electrical, clocks, rtl, the 24 gate-level runs, equiv, structure, crossings, routing,
+  drc, lvs, ir, power, mutants, coverage, bench and the lock.
+- The project's own checks in the same build: review case R13 (setup +6.13 ps, hold +7.12 ps with the top level's
+  wires), no input port reaching a clock-gate enable (review case R15), no signal on M7, the scan flush of the final
+  netlist, the floorplan, SLVT share, the four-state reset check, and the hand-off views with their checks.
+- Hold after the ECO's route (review case R33): the ECO's hold estimate is optimistic by 9 to 19 ps against its
+  routed result, and its last round mends the endpoints left under 5 ps at FF on its extracted wires
+  (`runs/route/eco_mend.rst`); in the release build it put 14 delay cells and mended two slews.
 
 Open:
 
-- Hold after the ECO's route: the second routed trial missed hold at FF by 4.1 ps on two input paths, and two hold
-  buffers drove 328 and 322 ps of slew at SS. The hold repair works on Steiner estimates for the nets that it makes,
-  and the routed wires of those nets have less delay (`runs/route/routed_trial2.rst`). The ECO's last round on its own routed wires
-  (review case R33, `runs/route/eco_mend.rst`), run on the trial's database, put 14 delay cells in front of those
-  endpoints and mended both slews: +5.09 ps of hold at FF and no pin over the slew limit on its extracted wires,
-  setup +7.66 ps at SS. The sign-off command's slack (45 of 45) and electrical (13 of 13) checks pass on the mended
-  database, with hold +7.22 ps; its other checks and R13 were not run on it.
-- Review case R13 now fails on hold only, by the block's own miss and 2.8 ps more with the clock nets' coupling
-  doubled. The ECO repairs setup with the reserved-track wires counted (review case R32,
-  `runs/route/reserved_coupling_eco.rst`), and setup with the wires is met.
-- The clock tree: the aim of 350 ps mean insertion is missed. The trunk built by script (`runs/route/clock_trunk.rst`)
-  gives 492.1 ps and a spread of 107.6 ps at SS in the second routed trial, where the write copies' delayed leaves
-  and the late message-queue clones are the latest; the wire from the south clock pin to the farthest registers
-  alone takes about 375 ps.
+- The clock tree: the specification's aim of 350 ps mean insertion and 50 ps spread at SS is missed, and is no limit
+  of the sign-off command. The trunk built by script (`runs/route/clock_trunk.rst`) gives 492.1 ps and a spread of
+  107.6 ps at SS in the release build, where the write copies' delayed leaves and the late message-queue clones are
+  the latest; the wire from the south clock pin to the farthest registers alone takes about 375 ps. The fabric
+  clock's spread is 72.8 ps at SS.
+- The ECO's hold estimate is corrected after its route rather than at its cause, the Steiner estimates of the nets
+  that its repair makes (specification, section ECO). The last round's route of 35 nets took 27 minutes on 12
+  threads.
 - The tree builder dropped a clock-gate clone from a tap's macro net on one placement and stopped in its sink
-  clustering on another (review cases R29 and R31). The tree stage now hangs a dropped sink on its clock's nearest
+  clustering on another (review cases R29 and R31). The tree stage hangs a dropped sink on its clock's nearest
   leaf, checks every clock pin after each step and runs the sign-off command's early checks on its database
-  (`runs/route/clock_pins.rst`); the clones are clustered 8 at a time.
+  (`runs/route/clock_pins.rst`); the clones are clustered 8 at a time. Another placement may meet another fault of
+  the tree builder.
 - The first detailed route's tail: its last violations lie where the clock trunk's west column, stacked clock pads
   and the return tree's channel 0 crowd M3 (`runs/route/route_tail.rst`). Padding the pads was tried on a cut copy
-  and not adopted. The first route took 62 minutes in the second routed trial.
-- The scan-enable net is buffered to every clock-gate clone (review case R30), and its slew is judged in both modes;
-  both modes hold `scan_en` constant, so its transitions are timed in neither.
-- The release build: a clean `make signoff` took about four hours in the second routed trial (placement 21 minutes,
-  tree 19, global route 20, first route 62, ECO 60, final 7, checks 36). The trial's clone lay where the sign-off
-  command finds no lock to compare (lock not applicable), so the release build runs from a clone where it does.
-- Survivors of the mutant draw. Survivor 30 (a lost reset of the ingress's header-truncation pulse) is proved
-  equivalent under the reset rule by `make formal-survivor30`, and the sign-off command still lists it because its
-  own proof does not decide it. The ingress change of f89f9fb moved the draw, which now also leaves survivor 109
+  and not adopted. The first route took 62.5 minutes in the release build.
+- The scan-enable net: both modes hold `scan_en` constant, so its transitions are timed in neither. Measured with
+  `scripts/scan_enable_arrivals.tcl` on the second routed trial's database, a change reaches the scan flops' SE pins
+  up to 2,525 ps after a core clock edge at SS, behind a chain of about 30 repeaters; the integration notes give the
+  test program's rule.
+- Survivors of the mutant draw. Survivor 30 (a lost reset of the ingress's header-truncation pulse), which the
+  release build's draw numbers 31, is proved equivalent under the reset rule by `make formal-survivor30`, and the
+  sign-off command still lists it because its own proof does not decide it. The ingress change of f89f9fb moved the draw, which now also leaves survivor 109
   (`!discard` held at 1 in the ingress's body-beat term), proved equivalent at the ingress outputs by `make
   formal-survivor109`. Neither proof is part of `make test`.
 - The ingress-to-neighbor reset: the event link carries no sign of a core reset, so the neighbor must be reset with
