@@ -153,6 +153,17 @@ Figures from the command's report:
      - 228 of 228 outputs, 10,012 of 10,015 register next states, 9,971 clocks and resets, 5,446 macro inputs
        proved; 0 differences in 64 random runs of 20,000 cycles
 
+The release bars
+~~~~~~~~~~~~~~~~
+
+After the build, ``signoff run signoff/lumut_fh.toml --release -j 12`` (own ``--out``) ran in the same clone on the
+same files, with the ``runs/signoff.csv`` that the build had just recorded. With ``--release`` nothing may be open.
+It took 22 minutes and ended::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF PASS lumut_fh: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 Own checks
 ----------
 

@@ -21,7 +21,8 @@ the east edge.
 clone of that commit, with an empty `build/` and the locked limits compared, ended in
 `SIGNOFF PASS lumut_fh: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`, and every one
 of the project's own checks of `make signoff` passed, review case R13 included (`runs/signoff/release_1_1.rst`).
-The build took 236 minutes on 12 threads. `signoff/pending` is empty. The specification's own aim for the clock
+The build took 236 minutes on 12 threads. `signoff run --release` on the same build, with the figures it
+recorded, then gave `SIGNOFF PASS lumut_fh: 29 passed`, the record check among them. `signoff/pending` is empty. The specification's own aim for the clock
 tree's insertion (350 ps mean, 50 ps spread) stays missed; the sign-off command sets no limit on it. Release 1.0
 (commit f60d81f, `runs/signoff/release_run.rst`) ended in SIGNOFF FAIL.
 
