@@ -96,6 +96,22 @@ def read_chains(path):
     return counts
 
 
+def port_skew(report, mode, corner, clock):
+    """Skew, limit and registers over of one clocks-check item, in ns."""
+    checks = report.get("checks")
+    if not isinstance(checks, dict) or "clocks" not in checks:
+        fail("report.json has no clocks check")
+    name = f"port_skew/{mode}/{corner}/{clock}"
+    for item in checks["clocks"].get("items", []):
+        if item.get("name") == name:
+            match = re.match(r"([\d.]+) ns \(at most ([\d.]+)\).*; (\d+) of (\d+) port registers over$",
+                             item.get("text", ""))
+            if not match:
+                fail(f"unparsed clocks item {name}: {item.get('text')!r}")
+            return float(match[1]), float(match[2]), int(match[3]), int(match[4])
+    fail(f"report.json has no clocks item {name}")
+
+
 def cell(name):
     """A register pin as a literal, with the flow's escapes kept."""
     return "``" + name + "``"
@@ -156,11 +172,22 @@ def main():
     out += ["In shift mode the hand-off SDC counts the budgets from these registers:", ""]
     out += table(["Clock", "Corner", "Late (ps)", "Early (ps)", "Reference register"], shift_rows)
 
+    skew_rows = []
+    for mode in MODES:
+        for short, _ in CORNERS:
+            for clock in CLOCKS:
+                skew, limit, over, registers = port_skew(report, mode, short, clock)
+                skew_rows.append([mode, short, f"``{clock}``", f"{skew * 1000.0:.1f}", f"{limit * 1000.0:.1f}",
+                                  f"{over} of {registers}"])
+    out += ["Port-register skew, from the sign-off command's clocks check:", ""]
+    out += table(["Mode", "Corner", "Clock", "Skew (ps)", "Limit (ps)", "Port registers over"], skew_rows)
+
     width, height, pins, shapes = abstract["size"]
     tracks, m7_shapes, covering = abstract["tracks"]
     other = [
         ["Clock skew (sign-off figure clock_skew_ns)", f"{figure(figures, 'clock_skew_ns') * 1000.0:.1f} ps"],
-        ["Port skew (sign-off figure port_skew_ns)", f"{figure(figures, 'port_skew_ns') * 1000.0:.1f} ps"],
+        ["Port skew, worst of both modes (sign-off figure port_skew_ns)",
+         f"{figure(figures, 'port_skew_ns') * 1000.0:.1f} ps"],
         ["Clock slew (sign-off figure clock_slew_ps)", f"{figure(figures, 'clock_slew_ps'):.1f} ps"],
         ["Static IR drop (sign-off figures ir_drop_pct, ir_drop_mv)",
          f"{figure(figures, 'ir_drop_pct'):.2f}% ({figure(figures, 'ir_drop_mv'):.1f} mV)"],
