@@ -86,8 +86,11 @@ export ECO_HOLD_MARGIN = 12
 # A last round on the ECO's own routed wires (flow/eco_mend.tcl) puts a
 # delay cell in front of each hold endpoint under ECO_MEND_HOLD_MARGIN ps at
 # FF and repairs slew, and routes only what it changes. It keeps
-# 5_route.odb when there is nothing to mend.
-export ECO_MEND_HOLD_MARGIN = 5
+# 5_route.odb when there is nothing to mend. With 5 ps, the routed trial of
+# the tap trees (50d635a) ended at +5.79 ps at FF on the flow's extraction
+# and +6.44 ps in sign-off, under release 1.1's +7.22 ps, which release 1.2
+# may not fall below; 9 ps mends the endpoints between them.
+export ECO_MEND_HOLD_MARGIN = 9
 eco: detail_route
 	$(call run-stage,eco,$(ECO_INPUTS),$(FLOW_RESULTS)/5_route.odb,run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	  && $(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_mend.tcl RUN_LOG_NAME_STEM=5_5_eco_mend)

@@ -197,8 +197,8 @@ Closed:
   wires), no input port reaching a clock-gate enable (review case R15), no signal on M7, the scan flush of the final
   netlist, the floorplan, SLVT share, the four-state reset check, and the hand-off views with their checks.
 - Hold after the ECO's route (review case R33): the ECO's hold estimate is optimistic by 9 to 19 ps against its
-  routed result, and its last round mends the endpoints left under 5 ps at FF on its extracted wires
-  (`runs/route/eco_mend.rst`); in the release build it put 14 delay cells and mended two slews.
+  routed result, and its last round mends the endpoints left under 9 ps at FF on its extracted wires
+  (`runs/route/eco_mend.rst`); release 1.1 used 5 ps, and in its build the round put 14 delay cells and mended two slews.
 
 Open:
 
