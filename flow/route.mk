@@ -43,7 +43,7 @@ ECO_INPUTS = $(FLOW_STAMPS)/detail_route $(call settings,ECO_HOLD_MARGIN ECO_MEN
 FINAL_INPUTS = $(FLOW_STAMPS)/eco flow/final_report.tcl
 
 .PHONY: cts global_route detail_route eco final reserved-tracks return-path bank-stages gate-enable-paths port-arrivals regrid-whatif grt-trial \
-  hold-endpoints \
+  hold-endpoints cell-classes \
   routed-picture congestion-picture
 
 # The sign-off command's early checks on the tree's database, so that an
@@ -127,6 +127,11 @@ gate-enable-paths:
 # Hold buffers of the routed block by the endpoint that each one serves
 hold-endpoints:
 	openroad -python -no_splash -exit $(FLOW_ROOT)/flow/hold_endpoints.py --odb $(FINAL_ODB)
+
+# Placed cells, hold cells, the clock network's cells by the script that
+# made them, and the scan-enable net's buffers, of the final database
+cell-classes:
+	CELL_CLASSES_ODB=$(FINAL_ODB) openroad -no_splash -exit $(FLOW_ROOT)/scripts/cell_classes.tcl
 
 # Clock arrivals at the port registers of the routed block, by leaf
 port-arrivals:

@@ -116,6 +116,7 @@ Other targets:
 | `make gate-enable-paths` | every path from an input port to a clock-gate enable of the routed block at SS; fails on any. `GATE_ENABLE_DESIGN=1_synth.odb` or `4_cts.odb` checks that stage |
 | `make bank-stages BANK_STAGES_SOURCE=final` or `=grt` | each bank's clock arrival and worst return, write and request slack at SS, on the final database or the global route |
 | `make hold-endpoints` | the hold buffers of the routed block counted by the endpoint that each one serves |
+| `make cell-classes` | the routed block's placed cells, hold cells, clock-network cells by the script that made them, and the scan-enable net's buffers |
 | `make signoff-clock-tree` | the clock insertion of the routed block by clock, corner and leaf group, report in `build/signoff/clock_tree/report.txt`; fails when the aim at SS is missed |
 | `make port-arrivals` | the clock arrivals of the port registers of the routed block by leaf, at SS and FF |
 | `make grt-trial GRT_TRIAL_RESISTANCE_AWARE=0` or `=1` | a global route of the clock-tree database without or with resistance-aware layer assignment, timed on its parasitics |
