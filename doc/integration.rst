@@ -298,15 +298,17 @@ FF. The following are outside both, and the top level or the test program must a
 Scan-enable tree
 ~~~~~~~~~~~~~~~~
 
-In release 1.1, ``scan_en`` reaches its SE pins through the chain that placement's slew repair built and through
-the buffer trees under the clock gates. The tree stage of the current flow removes both and builds one buffer tree
-from the pin to every SE pin, flops and clock gates together. It has BUFx12f leaves over clusters of at most 48 SE
-pins within 40 um, levels that gather up to 8 buffers, and a trunk from the pin with a repeater every 80 um. The
-figures below are at SS, from ``scripts/scan_enable_arrivals.tcl``. At the global route the probe either routes the
-database globally again or reads the estimate that the stage wrote. The release rows are from the release 1.1
-build. The tree's rows are from the run in run record "Scan-enable tree from the pin" (section Results), which ran
-the tree stage and the global route with 4 threads on the release 1.1 placement and was neither routed in detail nor
-signed off.
+In release 1.1, ``scan_en`` reaches its SE pins through the chain that placement's slew repair built and through the
+buffer trees under the clock gates. The tree stage of the current flow removes both and builds one buffer tree from
+the pin to every SE pin, flops and clock gates together. It has BUFx12f leaves over clusters of at most 48 SE pins
+within 40 um, levels that gather up to 8 buffers, and a trunk from the pin with a repeater every 80 um. The figures
+below are at SS, from ``scripts/scan_enable_arrivals.tcl``. At the global route the probe either routes the database
+globally again or reads the estimate that the stage wrote. The release rows are from the release 1.1 build. The
+tree's rows are from the run in run record "Scan-enable tree from the pin" (section Results), which ran the tree
+stage and the global route with 4 threads on the release 1.1 placement and was neither routed in detail nor signed
+off. The last row is from the final database of the first release 1.2 build (run record "Release 1.2, first build
+from a clean clone", commit 1cb8262, not released), which the sign-off command passed. Its tree holds the 498
+BUFx12f that the tree stage of all release 1.2 changes counted on the release 1.1 placement.
 
 =================================================  =====  ==========  ====================  ====================
 Build, database and parasitics                     Cells  Area (um2)  Flop SE pins (ps)     Gate SE pins (ps)
@@ -318,12 +320,14 @@ Release 1.1, final, hand-off SPEF                  703    203.25      10.8 to 2,
 Tree, tree stage, placement estimate               491    128.86      352.6 to 616.0        355.3 to 594.0
 Tree, global route, probe's global route           492    129.30      351.9 to 725.3        354.8 to 693.4
 Tree, global route, the stage's own estimate       492    129.30      370.1 to 678.1        372.7 to 645.7
+Tree, final of 1cb8262, hand-off SPEF             498    130.70      309.3 to 535.3        319.9 to 502.8
 =================================================  =====  ==========  ====================  ====================
 
 The tree stage builds only BUFx12f cells. The repair at the global route added one BUFx24 to the tree, on a level
 net whose buffer the legalizer had moved off an SRAM macro. The worst SE pin slew was 134.2 ps at SS on the probe's
-global route, against the 320 ps limit. The rule in the table above is written for release 1.1 and holds for the
-tree as well. A tighter rule needs the tree's arrivals on the extracted parasitics of a signed-off build.
+global route, against the 320 ps limit, and 123.7 ps on the final database of 1cb8262. The rule in the table above
+is written for release 1.1 and holds for the tree as well. A tighter rule needs the tree's arrivals on the extracted
+parasitics of a signed-off build.
 
 Spare cells
 -----------
