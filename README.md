@@ -25,7 +25,8 @@ The build took 236 minutes on 12 threads. `signoff run --release` on the same bu
 recorded, then gave `SIGNOFF PASS lumut_fh: 29 passed`, the record check among them. `signoff/pending` is empty. The specification's own aim for the clock
 tree's insertion (350 ps mean, 50 ps spread) stays missed. The sign-off command sets no limit on it, and
 `make signoff-clock-tree`, a check of `make signoff` added after the release, fails on that build. Release 1.0
-(commit f60d81f, `runs/signoff/release_run.rst`) ended in SIGNOFF FAIL.
+(commit f60d81f, `runs/signoff/release_run.rst`) ended in SIGNOFF FAIL. Release 1.2 is not yet released: its first
+build passed the sign-off command and missed the clock tree's aim (section Status).
 
 ## Targets and results
 
@@ -167,18 +168,22 @@ Release 1.1 is commit 965a2cf, with the verdict SIGNOFF PASS from `make signoff`
 the locked limits compared (`runs/signoff/release_1_1.rst`). Release 1.0 is commit f60d81f, which ended in SIGNOFF
 FAIL (`runs/signoff/release_run.rst`). Release 1.1 stays the signed-off release.
 
-Commits after 965a2cf work towards release 1.2, which keeps the function and the targets and recovers power and
-area in the clock tree and the hold cells. They add `make signoff-clock-tree`, which measures the clock insertion on
-the routed block and fails where the specification's aim is missed, and they change the clock-tree stage: the core
-clock's taps get trees of their own and the tree builder no longer runs, the fabric clock's tree is built from its
-pin, the ingress registers move to earlier leaves, `scan_en` gets a planned tree, and the scan chains are ordered by
-clock arrival after the tree. Together, on the release 1.1 placement, they leave 1,613 hold buffers after the tree
-stage against 2,362, and 570 padding buffers against 1,530 (`runs/route/tree_stage_1_2.rst`). A routed trial of the
-first two of them, the tap trees and the fabric tree (commit 50d635a), ended in `SIGNOFF PASS` with 28 checks
-passed and every own check but the clock insertion passing: setup +8.78 ps at SS, hold +6.44 ps at FF, 3,012 hold
-cells, 56,717 placed cells, 157.3 mW, the core clock's balanced leaves at 412.0 ps mean and 68.6 ps spread at SS and
-the fabric clock's spread at 40.2 ps (`runs/route/tap_trees_trial.rst`). The changes have not been routed and signed
-off together; release 1.2 needs that trial and a release build with `make signoff`.
+Commits after 965a2cf work towards release 1.2, which keeps the function and the targets and recovers power and area
+in the clock tree and the hold cells. They add `make signoff-clock-tree`, which measures the clock insertion on the
+routed block and fails where the specification's aim is missed, and `make cell-classes`; and they change the
+clock-tree stage: the core clock's taps get trees of their own and the tree builder no longer runs, the fabric
+clock's tree is built from its pin, the ingress registers move to earlier leaves, `scan_en` gets a planned tree, and
+the scan chains are ordered by clock arrival after the tree (`runs/route/tree_stage_1_2.rst`). The first release 1.2
+build, `make signoff NUM_CORES=12 SIGNOFF_ARGS="--record -j 8"` on a clean clone of 1cb8262 with the lock compared,
+ended in `SIGNOFF PASS lumut_fh: 28 passed` with 11 of the 12 own checks passing: setup +11.1 ps at SS, hold +10.0
+ps at FF, 2,665 hold cells, 56,300 placed cells, 157.6 mW with 10.4 mW in the clock network, the fabric clock's
+spread 40.5 ps; `make signoff-clock-tree` failed on the core clock's balanced leaves, 411.7 ps mean and 68.6 ps
+spread at SS (`runs/signoff/release_1_2_build_1.rst`). That build is not released. The ECO stage since balances the
+core clock's taps on the routed wires (`flow/tap_balance.tcl`): on that build's own first route the step brought the
+balanced leaves to 378.3 ps and 46.8 ps, with 2,604 hold cells and 157.2 mW, and setup then fell to +6.87 ps at SS,
+since the ECO's repairs had counted the port budgets from the mean before the balance; the ECO now reads its
+constraints again after the balance and repairs setup with an 8 ps margin (`runs/route/tap_balance.rst`). Release
+1.2 needs a build from a clean clone with these changes.
 
 Closed:
 
@@ -203,13 +208,16 @@ Closed:
 
 Open:
 
-- The clock tree: the specification's aim of 350 ps mean insertion and 50 ps spread at SS is missed, and is no limit
-  of the sign-off command, so `make signoff-clock-tree` fails. On the release build's routed extraction the balanced
-  leaves read 443.0 ps and a spread of 61.5 ps at SS, the fabric clock's spread 53.6 ps, and the write copies' pads
-  stand 45.4 ps after the balanced mean (`runs/route/clock_insertion.rst`). With the release 1.2 changes the tree
-  stage's estimate reads 458.2 ps and 46.3 ps for the balanced core leaves and 13.4 ps for the fabric clock, against
-  492.1 ps over every register before; the trunk from the south pin to the west column's taps sets the mean
-  (`runs/route/core_tap_trees.rst`).
+- The clock tree: the specification's aim of 350 ps mean insertion and 50 ps spread at SS is no limit of the
+  sign-off command, and `make signoff-clock-tree` fails where it is missed. Release 1.1 read 443.0 ps and 61.5 ps on
+  its routed extraction, the fabric clock's spread 53.6 ps (`runs/route/clock_insertion.rst`). The first release 1.2
+  build read 411.7 ps and 68.6 ps, the fabric clock 40.5 ps (`runs/signoff/release_1_2_build_1.rst`). The spread
+  came from taps balanced on placement estimates that the route beat by 21 to 43 ps, more on the longer trunks; a
+  clock wire estimate fitted to the route still left 21.7 ps between the taps, and the balance on the routed wires
+  in the ECO reached 46.8 ps with 378.3 ps mean on that build's first route (`runs/route/tap_balance.rst`), not yet
+  in a clean-clone build. The mean stays over the aim: the trunk from the south pin to the outer columns takes about
+  230 ps at SS routed, and INVx13 pairs, BUFx24 branches, 150 um hops, the tree builder's options and clock layers
+  on M5 and M6 were tried on it (`runs/route/core_tap_trees.rst`).
 - The ECO's hold estimate is corrected after its route rather than at its cause, the Steiner estimates of the nets
   that its repair makes (specification, section ECO). The last round's route of 35 nets took 27 minutes on 12
   threads.
@@ -220,12 +228,12 @@ Open:
 - The first detailed route's tail: its last violations lie where the clock trunk's west column, stacked clock pads
   and the return tree's channel 0 crowd M3 (`runs/route/route_tail.rst`). Padding the pads was tried on a cut copy
   and not adopted. The first route took 62.5 minutes in the release build.
-- The scan-enable net: both modes hold `scan_en` constant, so its transitions are timed in neither. Measured with
-  `scripts/scan_enable_arrivals.tcl` on the second routed trial's database, a change reaches the scan flops' SE pins
-  up to 2,525 ps after a core clock edge at SS, behind a chain of about 30 repeaters; the integration notes give the
-  test program's rule. The flow after release 1.1 builds a planned tree in place of the chain (run record
-  "Scan-enable tree from the pin"). It reached every SE pin within 678.1 ps at SS on the global route's estimate and
-  has not been routed in detail or signed off.
+- The scan-enable net: both modes hold `scan_en` constant, so its transitions are timed in neither. In release 1.1 a
+  change reaches the scan flops' SE pins up to 2,525 ps after a core clock edge at SS, behind a chain of about 30
+  repeaters, measured with `scripts/scan_enable_arrivals.tcl`; the integration notes give the test program's rule.
+  The flow after release 1.1 builds a planned tree in place of the chain (run record "Scan-enable tree from the
+  pin"); on the final database of the first release 1.2 build it holds 498 BUFx12f and reaches the flops' SE pins
+  between 309.3 and 535.3 ps at SS on the hand-off SPEF. The rule stays until a release carries the tree.
 - Survivors of the mutant draw. Survivor 30 (a lost reset of the ingress's header-truncation pulse), which the
   release build's draw numbers 31, is proved equivalent under the reset rule by `make formal-survivor30`, and the
   sign-off command still lists it because its own proof does not decide it. The ingress change of f89f9fb moved the draw, which now also leaves survivor 109
