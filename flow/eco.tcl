@@ -109,6 +109,15 @@ est::set_parasitics_src placement
 report_corner_timing "ECO estimate"
 report_wires_timing "ECO estimate"
 
+# Balance the core clock's taps on the routed wires (flow/tap_balance.tcl)
+# The tree stage balanced them on placement estimates, and the routed
+# trial of 50d635a spread the balanced leaves over 68.6 ps at SS, against
+# the specification's aim of 50 ps. Taken out ahead of the port-register
+# pads and the setup and hold repairs below, which then see the new tree.
+source [file join $::eco_dir tap_balance.tcl]
+puts "ECO: [balance_taps $block] tap chain buffers taken out"
+report_corner_timing "ECO estimate after the tap balance"
+
 # Pad the early leaves of the port registers on the routed arrivals
 # Sign-off holds every port register within 5% of the period (42.7 ps) of
 # the mean register arrival, at every corner. In the closing build of

@@ -38,8 +38,8 @@ GLOBAL_ROUTE_INPUTS = $(FLOW_STAMPS)/cts $(call settings,MIN_ROUTING_LAYER MAX_R
 DETAIL_ROUTE_END_ITERATION = 64
 DETAIL_ROUTE_INPUTS = $(FLOW_STAMPS)/global_route $(call settings,DETAIL_ROUTE_END_ITERATION)
 ECO_INPUTS = $(FLOW_STAMPS)/detail_route $(call settings,ECO_HOLD_MARGIN ECO_MEND_HOLD_MARGIN ENABLE_RESISTANCE_AWARE GLOBAL_ROUTE_ARGS DONT_USE) \
-  flow/eco.tcl flow/eco_procs.tcl flow/eco_mend.tcl flow/extract.tcl flow/clock_leaves.tcl flow/clock_pins.tcl flow/eco_clock.tcl flow/pre_global_route.tcl flow/timing_summary.tcl \
-  flow/handoff/coupling_extract.tcl flow/handoff/coupling_spef.py flow/handoff/load.tcl flow/geometry.tcl flow/final_report.tcl
+  flow/eco.tcl flow/eco_procs.tcl flow/eco_mend.tcl flow/extract.tcl flow/clock_leaves.tcl flow/clock_pins.tcl flow/eco_clock.tcl flow/tap_balance.tcl flow/pre_global_route.tcl \
+  flow/timing_summary.tcl flow/handoff/coupling_extract.tcl flow/handoff/coupling_spef.py flow/handoff/load.tcl flow/geometry.tcl flow/final_report.tcl
 FINAL_INPUTS = $(FLOW_STAMPS)/eco flow/final_report.tcl
 
 .PHONY: cts global_route detail_route eco final reserved-tracks return-path bank-stages gate-enable-paths port-arrivals regrid-whatif grt-trial \
