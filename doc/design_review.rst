@@ -417,3 +417,17 @@ the clock, scan and hold measurements of the release 1.1 build. They are recorde
        1.1 placement, against the same stages of the unchanged flow (358 hold buffers on scan paths after the
        tree against 947, no overflow), and the scan flush of the tree stage's netlist. Detailed route and
        sign-off have not run on the new order.
+   * - R40
+     - The tree stage balances the core clock's taps on placement estimates with clock wires on M5. The route was
+       faster than that estimate by 21 ps at the hub column's feed and by 43 ps at the west column's, so the hub's
+       taps, padded with 7 to 9 chain buffers up to the west column on the estimate, ended late: in the routed
+       trial of 50d635a the balanced leaves spread over 68.6 ps at SS against the aim of 50 ps, where the estimate
+       had read 46.3 ps.
+     - medium
+     - The ECO stage reads each tap's balanced registers and each chain buffer's delay on the extraction of the
+       first route, and takes out of the late taps' chains the whole buffers that bring all taps into the
+       narrowest window, ahead of its port-register pads and repairs (``flow/tap_balance.tcl``). A clock wire
+       estimate fitted to the route was tried first and left the taps' errors 21.7 ps apart.
+     - Run record "Tap balance on the routed wires": on the first route of 50d635a, 13 buffers out, 68.0 ps to
+       45.8 ps spread and 411.5 ps to 405.7 ps mean at SS after their reroute and extraction; 71 more hold cells in
+       the ECO's hold repair alone. A whole ECO, final stage and sign-off have not run with it.
