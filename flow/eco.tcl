@@ -116,6 +116,13 @@ report_wires_timing "ECO estimate"
 # pads and the setup and hold repairs below, which then see the new tree.
 source [file join $::eco_dir tap_balance.tcl]
 puts "ECO: [balance_taps $block] tap chain buffers taken out"
+# The port budgets count from the mean register arrival, which the SDC
+# reads off the timing when it is sourced (at_mean_arrival), so the
+# constraints are read again on the balanced tree. Without this, on the
+# first route of 1cb8262, the repairs below worked on budgets from the
+# mean before the balance, 33 ps later, and sign-off then read +6.87 ps
+# of setup at SS at evt_data[34] against +11.1 ps without the balance.
+eco_constraints
 report_corner_timing "ECO estimate after the tap balance"
 
 # Pad the early leaves of the port registers on the routed arrivals
@@ -219,11 +226,13 @@ repair_design -slew_margin 10 -cap_margin 10 -verbose
 # pin). Buffer insertion stays on, since without it the repair left the
 # return stage at -77.2 ps on its estimates (match_word[133], sizing and
 # swaps only), where the paths need repeaters on their long wires.
-# Setup is repaired with a 3 ps margin because the nets that the repair
+# Setup is repaired with a margin because the nets that the repair
 # makes or changes carry Steiner estimates without the coupling to the
 # reserved-track wires. On the routed trial that coupling reached 0.69 fF
-# (1.4 fF doubled) on a single net of the worst path in R13.
-repair_timing -setup -setup_margin 3 -repair_tns 100 -max_passes 200 -skip_buffer_removal -verbose
+# (1.4 fF doubled) on a single net of the worst path in R13. The margin is
+# 8 ps since release 1.2 may not fall below release 1.1's +7.66 ps at SS,
+# and the tap balance above moves paths into that range.
+repair_timing -setup -setup_margin 8 -repair_tns 100 -max_passes 200 -skip_buffer_removal -verbose
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_*}]
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
