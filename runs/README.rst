@@ -78,6 +78,12 @@ tree use ideal clocks, so hold is not yet repaired or judged there. Area is the 
                            route on the release 1.1                       1,613 buffers
                            placement, every release
                            1.2 change (8a9de36)
+  signoff/release_1_2_     clean clone of 1cb8262 to    +11.1     0        +21.7 SS, +10.0 FF,  0         0      8,570
+  build_1                  GDS, ECO, sign-off: SIGNOFF                    2,665 buffers
+                           PASS, not released
+  route/tap_balance        ECO with the tap balance     +6.87     0        +23.8 SS, +10.6 FF,  0         n/a    n/a
+                           and final stage on the                         2,604 buffers
+                           first route of 1cb8262
   =======================  ==========================  ========  =======  ===================  ========  =====  ==========
 
 Records:
@@ -166,5 +172,9 @@ Records:
   and the taps cut by registers with trees of their own.
 - ``route/tree_stage_1_2.rst``: every change after release 1.1 together, at the tree stage and the global route on
   the release 1.1 placement.
+- ``signoff/release_1_2_build_1.rst``: the first release 1.2 build from a clean clone, signed off by the command and
+  not released, with its routed picture ``signoff/release_1_2_build_1_routed.png``.
+- ``route/tap_balance.rst``: where the tree stage's tap estimate and the route part, a clock wire estimate fitted to
+  the route, and the ECO's tap balance on the routed wires, alone and in a whole ECO on the first release 1.2 build.
 - ``route/tap_trees_trial.rst``: the tap trees and the fabric tree routed, through the ECO to the sign-off verdict,
   and the spread that the taps' balance on the placement estimate left.
