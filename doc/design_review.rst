@@ -372,7 +372,8 @@ the clock, scan and hold measurements of the release 1.1 build. They are recorde
      - Run record *Core clock tap trees*: 459.1 ps and 100.8 ps at SS after the tree stage (write-copy pads
        included), 570 padding buffers and 2,136 hold buffers against 1,530 and 2,362. Run record *Routed trial of
        the tap trees*: SIGNOFF PASS, 412.0 ps and 68.6 ps for the balanced leaves on the extraction, the spread left
-       by taps balanced on the placement estimate.
+       by taps balanced on the placement estimate. Run record "Release 1.2, first build from a clean clone" (1cb8262,
+       all release 1.2 changes but R40): SIGNOFF PASS, 411.7 ps and 68.6 ps, 570 leaf pads in the final netlist.
    * - R37
      - In the release 1.1 build the tree stage's hold repair put 466 hold cells, about three HB2 a bit, on the 147
        ingress D pins. An input path launches from the budget's reference register and gets no clock reconvergence
@@ -386,7 +387,9 @@ the clock, scan and hold measurements of the release 1.1 build. They are recorde
      - Run record "Ingress hold: the ingress registers clocked ahead of the mean": ``scripts/ingress_hold.tcl`` on
        the tree stage's database of the 4-thread baseline and of this change, 466 against 347 hold cells, and the
        global route of both. A first form that also hung leaves on BUFx2 pads lost 23 ps of setup at the framer
-       there. Port skew on the routed block is left to the next routed build's sign-off.
+       there. In the first release 1.2 build (run record "Release 1.2, first build from a clean clone") the final
+       netlist held 410 hold cells on ingress D pins, and the sign-off command's clocks check passed with 36.7 ps of
+       port-register skew at SS against 42.7 ps.
    * - R38
      - The repair chain of R34. On the release 1.1 placement, placement's slew repair put 412 BUFx24, BUFx16f and
        BUFx12f cells (164.00 um2) on ``scan_en``, up to 42 deep, and the tree stage's clusters under the clock gates'
@@ -399,7 +402,9 @@ the clock, scan and hold measurements of the release 1.1 build. They are recorde
        ``scan_en`` stay untimed, and R34's rule for the test program stays.
      - Run record "Scan-enable tree from the pin", tree stage and global route at 3765fcd: 491 cells (128.86 um2),
        flop SE pins between 370.1 and 678.1 ps at SS on the global route's estimate, worst SE slew 134.2 ps, one
-       BUFx24 added by the global route's repair. Detailed route, the ECO and sign-off not run.
+       BUFx24 added by the global route's repair. In the first release 1.2 build (run record "Release 1.2, first
+       build from a clean clone", SIGNOFF PASS) the final tree held 498 BUFx12f (130.70 um2) and reached the flops'
+       SE pins between 309.3 and 535.3 ps at SS on the hand-off SPEF.
    * - R39
      - Hold repair after the tree paid for the skew between clock leaves on the shift paths. The reorder after the
        tree kept each leaf's flops together but took the leaves in the order in which the first stitch met them, so
@@ -415,8 +420,10 @@ the clock, scan and hold measurements of the release 1.1 build. They are recorde
        flop, and long stitches stay buffered.
      - Run record "Scan order by clock arrival": the tree stage and the global route at 4 threads on the release
        1.1 placement, against the same stages of the unchanged flow (358 hold buffers on scan paths after the
-       tree against 947, no overflow), and the scan flush of the tree stage's netlist. Detailed route and
-       sign-off have not run on the new order.
+       tree against 947, no overflow), and the scan flush of the tree stage's netlist. In the first release 1.2
+       build (run record "Release 1.2, first build from a clean clone") the chains flushed on the final netlist,
+       and 821 of the 2,665 final hold cells served scan inputs, against 265 after the tree: the ECO added the rest
+       on the routed clock, whose taps the route had moved apart (R40).
    * - R40
      - The tree stage balances the core clock's taps on placement estimates with clock wires on M5. The route was
        faster than that estimate by 21 ps at the hub column's feed and by 43 ps at the west column's, so the hub's
