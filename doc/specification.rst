@@ -668,8 +668,13 @@ ECO
 ~~~
 
 The ECO stage runs after the first detailed route, on parasitics extracted from the routed wires in a session of
-their own. It repairs slew, capacitance, setup and hold, with a 3 ps setup margin in the ordinary view and in the two
-views of review case R13 that count the reserved-track wires, and a 12 ps hold margin at FF. It legalizes only the
+their own. It first balances the core clock's taps on those parasitics: the tree stage delays each early tap with a
+chain of BUFx12 counted on placement estimates, and the ECO takes out of the late taps' chains the whole buffers
+that bring the taps' balanced leaves into the narrowest window (run record "Tap balance on the routed wires"). It
+then reads its constraints again, since the port budgets count from the mean register arrival, and repairs slew,
+capacitance, setup and hold, with an 8 ps setup margin in the ordinary view and in the two views of review case R13
+that count the reserved-track wires, so that setup at SS stays at or above release 1.1's +7.66 ps, and a 12 ps hold
+margin at FF. It legalizes only the
 cells that it changed, takes the wires off only the nets whose pins changed or moved, and routes those globally and in
 detail over the other nets' wires.
 
@@ -682,8 +687,9 @@ the estimates are not calibrated against the routed wires, and a larger hold mar
 paths that end up with enough hold.
 
 A last round answers the gap after the route instead. It extracts the ECO's routed database, puts an ``HB1`` delay
-cell in front of each hold endpoint left under 5 ps at FF where setup keeps at least 40 ps, repairs slew and
-capacitance, and routes only what it changed. On the second routed trial's database it placed 14 delay cells and
+cell in front of each hold endpoint left under 9 ps at FF where setup keeps at least 40 ps, repairs slew and
+capacitance, and routes only what it changed. With a limit of 5 ps, on the second routed trial's database it placed
+14 delay cells and
 ended with hold +5.09 ps at FF and setup +7.66 ps at SS on its own extraction (run record "Last ECO round on the
 routed wires"). Its own new nets are again timed on estimates before their route; the round's extraction after the
 route is what its log reports, and the sign-off run judges the result.
