@@ -674,9 +674,8 @@ that bring the taps' balanced leaves into the narrowest window (run record "Tap 
 then reads its constraints again, since the port budgets count from the mean register arrival, and repairs slew,
 capacitance, setup and hold, with an 8 ps setup margin in the ordinary view and in the two views of review case R13
 that count the reserved-track wires, so that setup at SS stays at or above release 1.1's +7.66 ps, and a 12 ps hold
-margin at FF. It legalizes only the
-cells that it changed, takes the wires off only the nets whose pins changed or moved, and routes those globally and in
-detail over the other nets' wires.
+margin at FF. It legalizes only the cells that it changed, takes the wires off only the nets whose pins changed or
+moved, and routes those globally and in detail over the other nets' wires.
 
 The repair times the nets that it makes or changes on Steiner estimates, since they have no wires yet. Those nets
 came out of the route with less delay than their estimates, and the ECO's hold at FF lost 10.2 ps (+12.00 to
@@ -689,10 +688,9 @@ paths that end up with enough hold.
 A last round answers the gap after the route instead. It extracts the ECO's routed database, puts an ``HB1`` delay
 cell in front of each hold endpoint left under 9 ps at FF where setup keeps at least 40 ps, repairs slew and
 capacitance, and routes only what it changed. With a limit of 5 ps, on the second routed trial's database it placed
-14 delay cells and
-ended with hold +5.09 ps at FF and setup +7.66 ps at SS on its own extraction (run record "Last ECO round on the
-routed wires"). Its own new nets are again timed on estimates before their route; the round's extraction after the
-route is what its log reports, and the sign-off run judges the result.
+14 delay cells and ended with hold +5.09 ps at FF and setup +7.66 ps at SS on its own extraction (run record "Last
+ECO round on the routed wires"). Its own new nets are again timed on estimates before their route; the round's
+extraction after the route is what its log reports, and the sign-off run judges the result.
 
 Verification
 ------------
