@@ -437,4 +437,6 @@ the clock, scan and hold measurements of the release 1.1 build. They are recorde
        estimate fitted to the route was tried first and left the taps' errors 21.7 ps apart.
      - Run record "Tap balance on the routed wires": on the first route of 50d635a, 13 buffers out, 68.0 ps to
        45.8 ps spread and 411.5 ps to 405.7 ps mean at SS after their reroute and extraction; 71 more hold cells in
-       the ECO's hold repair alone. A whole ECO, final stage and sign-off have not run with it.
+       the ECO's hold repair alone. In a whole ECO and final stage on the first route of 1cb8262, with the
+       constraints read again after the step: 378.3 ps and 46.8 ps, 2,605 hold cells, setup +14.98 ps at SS, and the
+       sign-off command's slack, clocks, electrical and power checks passed. No clean-clone build has run with it.

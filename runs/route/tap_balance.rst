@@ -144,8 +144,98 @@ before the ECO's repairs. Two more probes ran the ECO's hold repair alone (``rep
 after the step: it added 859 hold cells without the step and 930 with it, 71 more, and both ended at +12.00 ps at
 FF on their estimates. The trial's tree stage had no scan order; with it, the cost may differ.
 
+In a whole ECO on the first release 1.2 build
+---------------------------------------------
+
+The first release 1.2 build from a clean clone (commit 1cb8262, run record "Release 1.2, first build from a clean
+clone") ran without this step. Its flow folder up to the first detailed route was copied into a work tree of commit
+892b513, which holds the step, and ``make eco`` and ``make final`` ran there on 4 threads (128 minutes for the ECO
+and its last round, beside the build's own checks), then ``make signoff-clock-tree``, ``make hold-endpoints``,
+``make cell-classes`` and ``signoff run signoff/lumut_fh.toml --only parasitics,slack,clocks,electrical,power -j 8``
+(own ``--out``; the lock does not apply outside a clean clone). The build's own final database is the baseline:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Build 1cb8262
+     - With the tap balance
+   * - Chain buffers taken out
+     - 
+     - 60 of 175, from all 36 taps
+   * - Core clock, balanced leaves at SS: mean, spread (ps)
+     - 411.7, 68.6
+     - 378.3, 46.8
+   * - Sign-off command: mean register arrival at SS, clock skew, port-register skew (ps)
+     - 413.9, 117.5, 36.7
+     - 380.1, 109.8, 26.6
+   * - Hold cells: in all; scan inputs, macro pins, register D pins, other
+     - 2,665; 821, 859, 755, 230
+     - 2,604; 817, 751, 806, 230
+   * - Placed cells
+     - 56,300
+     - 56,173
+   * - Power at SS: total, clock network (mW)
+     - 157.6, 10.4
+     - 157.2, 10.0
+   * - Sign-off command: setup at SS, hold at FF, func (ps)
+     - +11.1, +10.0
+     - +6.87, +10.6
+   * - Sign-off command: slack, clocks, electrical, power
+     - passed
+     - passed
+
+The spread met the aim, and the mean fell by 33 ps but stays over 350 ps. Setup fell to +6.87 ps at SS, under
+release 1.1's +7.66 ps, at the output ``evt_data[34]`` from the event queue's ``read_pointer[0]``. The cause is in
+the ECO stage, not in the tree: the port budgets count from the mean register arrival, which the SDC reads off the
+timing when it is sourced (``at_mean_arrival``), and the ECO had sourced it before the balance. Its repairs
+therefore worked on budgets 33 ps later than sign-off's, and its last round, which sources the constraints afresh,
+read -21.70 ps of setup at SS before its own mend with the scan pins free. The ECO now reads the constraints again
+after the balance and repairs setup with an 8 ps margin (commit 670ad99), so that setup at SS stays at or above
++7.66 ps.
+
+A second run of ``make eco`` and ``make final`` with that change (commit 670ad99), on 12 threads on the same
+first route, was followed by the same checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Build 1cb8262
+     - First run
+     - Second run
+   * - Core clock, balanced leaves at SS: mean, spread (ps); fabric clock spread (ps)
+     - 411.7, 68.6; 40.5
+     - 378.3, 46.8; 40.5
+     - 378.3, 46.8; 39.9
+   * - Hold cells: in all; scan inputs, macro pins, register D pins, other
+     - 2,665; 821, 859, 755, 230
+     - 2,604; 817, 751, 806, 230
+     - 2,605; 817, 751, 805, 232
+   * - Placed cells
+     - 56,300
+     - 56,173
+     - 56,174
+   * - Power at SS: total, clock network (mW)
+     - 157.6, 10.4
+     - 157.2, 10.0
+     - 157.2, 10.0
+   * - Sign-off command: setup at SS, hold at FF, func (ps); port-register skew at SS (ps)
+     - +11.1, +10.0; 36.7
+     - +6.87, +10.6; 26.6
+     - +14.98, +10.6; 26.7
+   * - Sign-off command: parasitics, slack, clocks, electrical, power
+     - passed
+     - passed
+     - passed
+
+With the constraints read again, the ECO's repairs saw the budgets that sign-off sees: its extracted setup at SS
+was +14.98 ps before its last round, as sign-off read it after. The ECO took 50 minutes and its last round 14 beside
+a CI run. ``make signoff-clock-tree`` still fails, on the mean alone (378.3 ps over 350 ps).
+
+
 Not run
 -------
 
-The step has not run inside a whole ECO stage, a final stage or ``make signoff``: the hold cells that the ECO's
-repair adds for it and the final spread are not measured.
+No build from a clean clone has run with the step, and the whole of ``make signoff`` (the bench, gate-level runs,
+DRC, LVS and the other own checks) has not run on its results.

@@ -182,8 +182,11 @@ spread at SS (`runs/signoff/release_1_2_build_1.rst`). That build is not release
 core clock's taps on the routed wires (`flow/tap_balance.tcl`): on that build's own first route the step brought the
 balanced leaves to 378.3 ps and 46.8 ps, with 2,604 hold cells and 157.2 mW, and setup then fell to +6.87 ps at SS,
 since the ECO's repairs had counted the port budgets from the mean before the balance; the ECO now reads its
-constraints again after the balance and repairs setup with an 8 ps margin (`runs/route/tap_balance.rst`). Release
-1.2 needs a build from a clean clone with these changes.
+constraints again after the balance and repairs setup with an 8 ps margin. Run so on the same first route, the ECO
+and the final stage gave 378.3 ps and 46.8 ps, setup +14.98 ps at SS, hold +10.6 ps at FF, 2,605 hold cells, 56,174
+placed cells and 157.2 mW with 10.0 mW in the clock network, and the sign-off command's slack, clocks, electrical
+and power checks passed on it (`runs/route/tap_balance.rst`). Release 1.2 needs a build from a clean clone with
+these changes.
 
 Closed:
 
