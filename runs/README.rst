@@ -84,6 +84,9 @@ tree use ideal clocks, so hold is not yet repaired or judged there. Area is the 
   route/tap_balance        ECO with the tap balance     +6.87     0        +23.8 SS, +10.6 FF,  0         n/a    n/a
                            and final stage on the                         2,604 buffers
                            first route of 1cb8262
+  route/tap_balance        the same with the            +14.98    0        +23.6 SS, +10.6 FF,  0         n/a    n/a
+  (second run)             constraints read again                         2,605 buffers
+                           (670ad99)
   =======================  ==========================  ========  =======  ===================  ========  =====  ==========
 
 Records:
