@@ -7,10 +7,17 @@ set side [expr { $::env(COUPLING_CHECK) eq "setup" ? "max" : "min" }]
 read_corner_libraries $corner
 read_block $::env(COUPLING_ODB)
 
-# Constraints as at sign-off, ahead of the parasitics so that loads count
+# Constraints as at sign-off, ahead of the parasitics so that loads count,
+# and read again once the parasitics are in: at_mean_arrival picks the
+# register that the port budgets count from on the timing of the moment.
+# Read only before the SPEF, on the release 1.2 build's final database it
+# picked u_book.modify[99], whose routed arrival stands apart from the
+# routed mean, and the case read hold at FF as -3.20 ps without the wires
+# where sign-off read +10.6 ps.
 set ::clock_tree_built 1
 read_sdc $::env(COUPLING_SDC)
 read_spef $::env(COUPLING_SPEF)
+read_sdc $::env(COUPLING_SDC)
 puts "Coupling: $::env(COUPLING_CHECK) at the $corner corner with $::env(COUPLING_SPEF)"
 
 proc worst_arrival { pins side } {
