@@ -50,9 +50,12 @@ puts "ECO: $renamed nets renamed apart from their driving instances"
 
 source [file join $::eco_dir eco_procs.tcl]
 
-eco_constraints
+# The constraints are read after the extracted wires, since the port
+# budgets count from the register that at_mean_arrival picks on the
+# timing of the moment (flow/eco_mend.tcl), and again after the tap balance.
 extract_routed $::env(RESULTS_DIR)/5_3_fillcell.odb $spef
 extract_wires $::env(RESULTS_DIR)/5_3_fillcell.odb $::env(RESULTS_DIR)/5_4_eco_before_wires
+eco_constraints
 report_corner_timing "ECO before"
 report_wires_timing "ECO before"
 report_check_types -max_slew -max_capacitance -violators

@@ -17,8 +17,16 @@ set block [ord::get_db_block]
 # at SS against the limit of 320. This round mends only such endpoints
 # and drivers, on the extracted parasitics, and routes what it changes.
 set margin $::env(ECO_MEND_HOLD_MARGIN)
-eco_constraints
+# The constraints are read once the extracted wires are: at_mean_arrival
+# picks the register nearest the mean clock arrival on the timing of the
+# moment, and the port budgets count from that register. Read before the
+# SPEF, in the release 1.2 build it picked a register (u_book.modify[99])
+# whose routed arrival stood apart from the routed mean, and this round
+# read setup at SS as -8.67 ps and hold at FF as -1.83 ps where sign-off
+# read +14.98 ps and +10.6 ps; 66 of the 97 delay cells that it put went
+# to ingress D pins on port paths.
 extract_routed $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/5_5_eco_mend_before.spef
+eco_constraints
 report_corner_timing "ECO mend before"
 report_check_types -max_slew -max_capacitance -violators
 set hold_ends [llength [find_timing_paths -path_delay min -scenes fast -group_path_count 1000 -endpoint_path_count 1 \
