@@ -9,7 +9,8 @@ closing builds of release 1.0's successors and from a fresh review of sections C
 the specification, made before the return tree was rebuilt. R20 to R27 come from the third closing build and from a
 second fresh review of sections Channels and Return stage, made before the reductions were rebuilt, R28 to R33 from
 the sign-off runs of the routed trials, R34 from a measurement on the second trial's database, and R35 and later rows from
-the clock, scan and hold measurements of the release 1.1 build. They are recorded in the same form.
+the clock, scan and hold measurements of the release 1.1 build, R41 from the release 1.2 build. They are recorded
+in the same form.
 
 .. list-table::
    :header-rows: 1
@@ -373,7 +374,9 @@ the clock, scan and hold measurements of the release 1.1 build. They are recorde
        included), 570 padding buffers and 2,136 hold buffers against 1,530 and 2,362. Run record *Routed trial of
        the tap trees*: SIGNOFF PASS, 412.0 ps and 68.6 ps for the balanced leaves on the extraction, the spread left
        by taps balanced on the placement estimate. Run record "Release 1.2, first build from a clean clone" (1cb8262,
-       all release 1.2 changes but R40): SIGNOFF PASS, 411.7 ps and 68.6 ps, 570 leaf pads in the final netlist.
+       all release 1.2 changes but R40): SIGNOFF PASS, 411.7 ps and 68.6 ps, 570 leaf pads in the final netlist. Run
+       record "Release 1.2: sign-off from a clean clone" (7405a80, with R40): SIGNOFF PASS, 378.3 ps and 46.8 ps,
+       570 leaf pads; the mean stays over the aim.
    * - R37
      - In the release 1.1 build the tree stage's hold repair put 466 hold cells, about three HB2 a bit, on the 147
        ingress D pins. An input path launches from the budget's reference register and gets no clock reconvergence
@@ -389,7 +392,8 @@ the clock, scan and hold measurements of the release 1.1 build. They are recorde
        global route of both. A first form that also hung leaves on BUFx2 pads lost 23 ps of setup at the framer
        there. In the first release 1.2 build (run record "Release 1.2, first build from a clean clone") the final
        netlist held 410 hold cells on ingress D pins, and the sign-off command's clocks check passed with 36.7 ps of
-       port-register skew at SS against 42.7 ps.
+       port-register skew at SS against 42.7 ps; in the release 1.2 build 449 and 26.7 ps, 66 of them the ECO
+       last round's, put on a wrong view of the port budgets (R41).
    * - R38
      - The repair chain of R34. On the release 1.1 placement, placement's slew repair put 412 BUFx24, BUFx16f and
        BUFx12f cells (164.00 um2) on ``scan_en``, up to 42 deep, and the tree stage's clusters under the clock gates'
@@ -404,7 +408,8 @@ the clock, scan and hold measurements of the release 1.1 build. They are recorde
        flop SE pins between 370.1 and 678.1 ps at SS on the global route's estimate, worst SE slew 134.2 ps, one
        BUFx24 added by the global route's repair. In the first release 1.2 build (run record "Release 1.2, first
        build from a clean clone", SIGNOFF PASS) the final tree held 498 BUFx12f (130.70 um2) and reached the flops'
-       SE pins between 309.3 and 535.3 ps at SS on the hand-off SPEF.
+       SE pins between 309.3 and 535.3 ps at SS on the hand-off SPEF; in the release 1.2 build (run record "Release
+       1.2: sign-off from a clean clone") 498 BUFx12f, 315.9 to 543.4 ps.
    * - R39
      - Hold repair after the tree paid for the skew between clock leaves on the shift paths. The reorder after the
        tree kept each leaf's flops together but took the leaves in the order in which the first stitch met them, so
@@ -423,7 +428,7 @@ the clock, scan and hold measurements of the release 1.1 build. They are recorde
        tree against 947, no overflow), and the scan flush of the tree stage's netlist. In the first release 1.2
        build (run record "Release 1.2, first build from a clean clone") the chains flushed on the final netlist,
        and 821 of the 2,665 final hold cells served scan inputs, against 265 after the tree: the ECO added the rest
-       on the routed clock, whose taps the route had moved apart (R40).
+       on the routed clock, whose taps the route had moved apart (R40). In the release 1.2 build, 817 of 2,605.
    * - R40
      - The tree stage balances the core clock's taps on placement estimates with clock wires on M5. The route was
        faster than that estimate by 21 ps at the hub column's feed and by 43 ps at the west column's, so the hub's
@@ -439,4 +444,21 @@ the clock, scan and hold measurements of the release 1.1 build. They are recorde
        45.8 ps spread and 411.5 ps to 405.7 ps mean at SS after their reroute and extraction; 71 more hold cells in
        the ECO's hold repair alone. In a whole ECO and final stage on the first route of 1cb8262, with the
        constraints read again after the step: 378.3 ps and 46.8 ps, 2,605 hold cells, setup +14.98 ps at SS, and the
-       sign-off command's slack, clocks, electrical and power checks passed. No clean-clone build has run with it.
+       sign-off command's slack, clocks, electrical and power checks passed. Run record "Release 1.2: sign-off from
+       a clean clone" (7405a80): the same final database, SIGNOFF PASS with the lock compared.
+   * - R41
+     - The SDC counts the port budgets from the register that ``at_mean_arrival`` picks, the one nearest the mean
+       register arrival on the timing of the moment the SDC is read. The ECO's last round and review case R13's
+       script read it before the routed SPEF, on timing without wires. Once the ECO balanced the taps on the routed
+       wires, the register nearest the mean without wires (``u_book.modify[99]``) no longer sat near the routed
+       mean: in the release 1.2 build the last round read setup -8.67 ps at SS and hold -1.83 ps at FF where the
+       sign-off command read +14.98 ps and +10.59 ps, and put 66 of its 97 delay cells on ingress D pins; R13 read
+       hold -3.20 ps at FF without the wires, and failed.
+     - medium
+     - The constraints are read once the SPEF is in: R13's script reads the SDC again after it (64dc7aa), and the
+       ECO and its last round read them after their extraction (2214df0), the ECO again after the tap balance.
+     - Run record "Release 1.2: sign-off from a clean clone", sections Review case R13 and After the release: a
+       probe of both orders on the final database; R13 of 64dc7aa on that database (PASS, hold +10.59 ps without
+       the wires, equal to the sign-off command's); ``make eco final`` of 2214df0 on a copy of
+       the release 1.2 build's first route (12 threads): the last round's view equal to the ECO's (+14.98 ps at SS,
+       +3.73 ps at FF), 23 delay cells in place of 97, 2,531 hold cells. No clean-clone build has run with it.

@@ -17,7 +17,7 @@ chains, and stops with an error if any of them is missing or has a line that it 
    python3 scripts/integration_figures.py --report build/signoff/lumut_fh/report.json \
      --arrivals build/handoff/work --lef-log build/handoff/work/check_lef.log \
      --scan-chains build/flow/results/asap7/lumut_fh/banks20/scan_chains.tsv \
-     --run "the release 1.1 build" --output doc/integration_figures.rst
+     --run "the release 1.2 build" --output doc/integration_figures.rst
 
 The mean arrival is the sign-off command's figure ``clock_arrival_<clock>_func_<corner>_ns``, its mean clock arrival
 at the registers of that clock on the block's parasitics. The reference register is the register that the hand-off SDC counts each port
@@ -82,8 +82,8 @@ runs the checks described below.
      - ``handoff_files.txt``, every file above with its size and the command that wrote it
      - ``handoff-list``
 
-``make signoff`` builds every view from the routed block and runs their checks. On the release 1.1 build (run record
-``runs/signoff/release_1_1.rst``, signed off) every view was written and every hand-off check passed in 1,738 s: each
+``make signoff`` builds every view from the routed block and runs their checks. On the release 1.2 build (run record
+``runs/signoff/release_1_2.rst``, signed off) every view was written and every hand-off check passed in 1,772 s: each
 SDC file was read without a message, the port slacks of the block's own SDC and of the hand-off files agreed, the
 timing models agreed with the netlist and its SPEF within 5 ps, the abstract kept every reserved track open, and
 every damaged copy was rejected. Every SRAM timing figure in these views rests on the kit's typical-only macro
@@ -273,8 +273,9 @@ FF. The following are outside both, and the top level or the test program must a
        1,761.4 ps at FF, the latest behind a chain of about 30 repeaters to the event queue, and at the 708 clock
        gates' SE pins between 468.4 and 1,434.0 ps at SS. Setup and hold at those pins are not checked. Change
        ``scan_en`` with the clocks stopped, or at least 2.6 ns plus the flops' setup time ahead of the next edge at
-       SS; ``test_mode`` was not measured. The block has no at-speed launch-off-shift or capture. The flow after
-       release 1.1 builds a planned scan-enable tree instead (see *Scan-enable tree* below).
+       SS; ``test_mode`` was not measured. The block has no at-speed launch-off-shift or capture. Release 1.2
+       carries a planned scan-enable tree instead, which reaches the flops' SE pins by 543.4 ps at SS (see
+       *Scan-enable tree* below); the rule is kept for it.
    * - Capture in test (``test_mode`` high, ``scan_en`` low)
      - Not a sign-off mode. Its paths are the functional ones, timed at full rate in the functional mode, except the
        core reset, which reaches the flops through the synchronizer bypass. ``core_rst_n`` is a timed input of the
@@ -303,12 +304,13 @@ buffer trees under the clock gates. The tree stage of the current flow removes b
 the pin to every SE pin, flops and clock gates together. It has BUFx12f leaves over clusters of at most 48 SE pins
 within 40 um, levels that gather up to 8 buffers, and a trunk from the pin with a repeater every 80 um. The figures
 below are at SS, from ``scripts/scan_enable_arrivals.tcl``. At the global route the probe either routes the database
-globally again or reads the estimate that the stage wrote. The release rows are from the release 1.1 build. The
+globally again or reads the estimate that the stage wrote. The release 1.1 rows are from the release 1.1 build. The
 tree's rows are from the run in run record "Scan-enable tree from the pin" (section Results), which ran the tree
 stage and the global route with 4 threads on the release 1.1 placement and was neither routed in detail nor signed
-off. The last row is from the final database of the first release 1.2 build (run record "Release 1.2, first build
-from a clean clone", commit 1cb8262, not released), which the sign-off command passed. Its tree holds the 498
-BUFx12f that the tree stage of all release 1.2 changes counted on the release 1.1 placement.
+off. The row of 1cb8262 is from the final database of the first release 1.2 build (run record "Release 1.2, first
+build from a clean clone", not released), which the sign-off command passed, and the last row from the release 1.2
+build (run record "Release 1.2: sign-off from a clean clone"). Both trees hold the 498 BUFx12f that the tree stage
+of all release 1.2 changes counted on the release 1.1 placement.
 
 =================================================  =====  ==========  ====================  ====================
 Build, database and parasitics                     Cells  Area (um2)  Flop SE pins (ps)     Gate SE pins (ps)
@@ -320,14 +322,16 @@ Release 1.1, final, hand-off SPEF                  703    203.25      10.8 to 2,
 Tree, tree stage, placement estimate               491    128.86      352.6 to 616.0        355.3 to 594.0
 Tree, global route, probe's global route           492    129.30      351.9 to 725.3        354.8 to 693.4
 Tree, global route, the stage's own estimate       492    129.30      370.1 to 678.1        372.7 to 645.7
-Tree, final of 1cb8262, hand-off SPEF             498    130.70      309.3 to 535.3        319.9 to 502.8
+Tree, final of 1cb8262, hand-off SPEF              498    130.70      309.3 to 535.3        319.9 to 502.8
+Release 1.2, final, hand-off SPEF                  498    130.70      315.9 to 543.4        326.6 to 511.3
 =================================================  =====  ==========  ====================  ====================
 
 The tree stage builds only BUFx12f cells. The repair at the global route added one BUFx24 to the tree, on a level
 net whose buffer the legalizer had moved off an SRAM macro. The worst SE pin slew was 134.2 ps at SS on the probe's
-global route, against the 320 ps limit, and 123.7 ps on the final database of 1cb8262. The rule in the table above
-is written for release 1.1 and holds for the tree as well. A tighter rule needs the tree's arrivals on the extracted
-parasitics of a signed-off build.
+global route, against the 320 ps limit, and 123.7 ps on the final database of 1cb8262 and 123.6 ps on release
+1.2's, whose tree reaches the flops' SE pins between 206.6 and 384.4 ps at FF. The rule in the table above is
+written for release 1.1 and holds for release 1.2's tree as well; a tighter rule for release 1.2 has not been
+written.
 
 Spare cells
 -----------
@@ -466,4 +470,9 @@ resistance-aware, 1,870 nets run 34,078 um of M7 beside a reserved track, and th
 SS (-72.05 to -195.06 ps) and take hold at FF to -1.98 ps with the clock nets' coupling doubled
 (``runs/signoff/r13_coupling.txt``). The release 1.1 build (``runs/signoff/release_1_1.rst``) has no signal on M7
 and meets R13: with the wires, setup is +6.13 ps at SS and hold +7.12 ps at FF with the clock nets' coupling
-doubled, against +7.59 and +7.17 ps without them. That is the block's whole margin on those paths.
+doubled, against +7.59 and +7.17 ps without them. That is the block's whole margin on those paths. On the
+release 1.2 build (``runs/signoff/release_1_2.rst``), with the case's script of 64dc7aa, which reads the
+constraints again once the SPEF is in, the wires take setup at SS to +7.57 ps with the clock nets' coupling left
+out and hold at FF to +8.05 ps with it doubled, against +13.03 and +10.59 ps without them. The script of the
+release commit itself read the constraints only before the SPEF and failed the case on a wrong reference register
+(hold -3.20 ps at FF without the wires); the record gives both runs.

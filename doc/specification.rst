@@ -668,14 +668,16 @@ ECO
 ~~~
 
 The ECO stage runs after the first detailed route, on parasitics extracted from the routed wires in a session of
-their own. It first balances the core clock's taps on those parasitics: the tree stage delays each early tap with a
-chain of BUFx12 counted on placement estimates, and the ECO takes out of the late taps' chains the whole buffers
-that bring the taps' balanced leaves into the narrowest window (run record "Tap balance on the routed wires"). It
-then reads its constraints again, since the port budgets count from the mean register arrival, and repairs slew,
-capacitance, setup and hold, with an 8 ps setup margin in the ordinary view and in the two views of review case R13
-that count the reserved-track wires, so that setup at SS stays at or above release 1.1's +7.66 ps, and a 12 ps hold
-margin at FF. It legalizes only the cells that it changed, takes the wires off only the nets whose pins changed or
-moved, and routes those globally and in detail over the other nets' wires.
+their own. The port budgets count from the register that the SDC's ``at_mean_arrival`` picks, the one nearest the
+mean register arrival on the timing of the moment the constraints are read, so every step that times the routed
+block reads them once its SPEF is in (review case R41). It first balances the core clock's taps on those parasitics:
+the tree stage delays each early tap with a chain of BUFx12 counted on placement estimates, and the ECO takes out of
+the late taps' chains the whole buffers that bring the taps' balanced leaves into the narrowest window (run record
+"Tap balance on the routed wires"). It then reads its constraints again, and repairs slew, capacitance, setup and
+hold, with an 8 ps setup margin in the ordinary view and in the two views of review case R13 that count the
+reserved-track wires, so that setup at SS stays at or above release 1.1's +7.66 ps, and a 12 ps hold margin at FF.
+It legalizes only the cells that it changed, takes the wires off only the nets whose pins changed or moved, and
+routes those globally and in detail over the other nets' wires.
 
 The repair times the nets that it makes or changes on Steiner estimates, since they have no wires yet. Those nets
 came out of the route with less delay than their estimates, and the ECO's hold at FF lost 10.2 ps (+12.00 to
@@ -685,7 +687,8 @@ with the reserved-track wires" and "Routed trial of 26 December, second"). The g
 the estimates are not calibrated against the routed wires, and a larger hold margin would put more delay cells on
 paths that end up with enough hold.
 
-A last round answers the gap after the route instead. It extracts the ECO's routed database, puts an ``HB1`` delay
+A last round answers the gap after the route instead. It extracts the ECO's routed database, reads the
+constraints on that extraction, puts an ``HB1`` delay
 cell in front of each hold endpoint left under 9 ps at FF where setup keeps at least 40 ps, repairs slew and
 capacitance, and routes only what it changed. With a limit of 5 ps, on the second routed trial's database it placed
 14 delay cells and ended with hold +5.09 ps at FF and setup +7.66 ps at SS on its own extraction (run record "Last

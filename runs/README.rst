@@ -87,6 +87,9 @@ tree use ideal clocks, so hold is not yet repaired or judged there. Area is the 
   route/tap_balance        the same with the            +14.98    0        +23.6 SS, +10.6 FF,  0         n/a    n/a
   (second run)             constraints read again                         2,605 buffers
                            (670ad99)
+  signoff/release_1_2      clean clone of 7405a80 to    +14.98    0        +23.6 SS, +10.59 FF, 0         0      8,550
+  (release 1.2)            GDS, ECO with the tap                          2,605 buffers
+                           balance, SIGNOFF PASS
   =======================  ==========================  ========  =======  ===================  ========  =====  ==========
 
 Records:
@@ -179,5 +182,9 @@ Records:
   not released, with its routed picture ``signoff/release_1_2_build_1_routed.png``.
 - ``route/tap_balance.rst``: where the tree stage's tap estimate and the route part, a clock wire estimate fitted to
   the route, and the ECO's tap balance on the routed wires, alone and in a whole ECO on the first release 1.2 build.
+- ``signoff/release_1_2.rst``: the release 1.2 build from a clean clone of 7405a80, signed off, with its routed
+  picture ``signoff/release_1_2_routed.png``; review case R13 failed there on its script's reading of the
+  constraints before the wires, and passed on the same database with the script corrected; ``signoff.csv``,
+  ``signoff/margins.txt`` and ``signoff/exit_evidence.txt`` are now from that build.
 - ``route/tap_trees_trial.rst``: the tap trees and the fabric tree routed, through the ECO to the sign-off verdict,
   and the spread that the taps' balance on the placement estimate left.

@@ -7,59 +7,145 @@ change to the table leaves as a 192-bit event on a valid/ready link to the price
 counters and the 4,096-instrument subscription table sit behind a 32-bit AHB-Lite slave. The block is hardened flat
 in ASAP7 at a core clock of 1.171875 GHz, with 22 SRAM macros (20 order-table banks and two subscription macros).
 
-<img src="runs/signoff/lumut_fh_routed.png" alt="Routed slice, 20 banks" width="360">
+<img src="runs/signoff/release_1_2_routed.png" alt="Routed slice, 20 banks" width="360">
 
-The picture is the routed block of the release 1.1 build (`runs/signoff/release_1_1.rst`), drawn by the script of
+The picture is the routed block of the release 1.2 build (`runs/signoff/release_1_2.rst`), drawn by the script of
 `make routed-picture` from its final database. The standard cells are coloured by unit in 3 um tiles, and
 the lines are the routed wires of bits 0 and 128 of the return bus (bank outputs through the return tree to the
 match register) and of the write bus (write register and channel copies to the bank inputs). The front end and the
 message queue sit against the west pins beside the subscription macros, each channel holds the select gates,
 reductions and write copies of its banks, the spine holds the lookup and update logic, and the event queue lines
-the east edge.
+the east edge. Release 1.1's picture is `runs/signoff/lumut_fh_routed.png`.
+
+**Release 1.2 is commit 7405a80, signed off.** `make signoff NUM_CORES=12 SIGNOFF_ARGS="--record -j 8"` on a clean
+clone of that commit, with an empty `build/` and the three locked items compared, ended in `SIGNOFF PASS lumut_fh:
+28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record` (`runs/signoff/release_1_2.rst`). The
+build took 212 minutes on 12 threads. `signoff run --release` on the same build, with the figures it recorded, then
+gave `SIGNOFF PASS lumut_fh: 29 passed`, the record check among them. Ten of the project's twelve own checks passed.
+`make signoff-clock-tree` failed on the core clock's mean insertion, 378.3 ps at SS against the specification's aim
+of 350 ps (its spread, 46.8 ps, meets the aim of 50 ps). Review case R13 (`make signoff-coupling`) failed on a fault
+of its own script, which picked the port budgets' reference register before reading the wires and so read hold at FF
+as -3.20 ps without the top level's wires where the sign-off command read +10.59 ps; with the script corrected
+(commit 64dc7aa) and run again on the same database, the case passed with setup +7.57 ps at SS and hold +8.05 ps at
+FF with the wires. Against release 1.1 the release recovers 679 hold cells (2,605 against 3,284), 2,074 placed cells
+(56,174 against 58,248) and 2.0 mW (157.2 mW against 159.2 mW, 10.0 mW in the clock network against 12.0 mW), with
+setup +14.98 ps at SS and hold +10.59 ps at FF against +7.66 ps and +7.22 ps. Two of its targets are missed, the
+core clock's mean insertion and the hold cells (at most 2,000); section *Release 1.2 targets* gives each with its
+attempts, its best figure and what limits it. `signoff/pending` is empty.
 
 **Release 1.1 is commit 965a2cf, signed off.** `make signoff NUM_CORES=12 SIGNOFF_ARGS="--record -j 8"` on a clean
-clone of that commit, with an empty `build/` and the locked limits compared, ended in
-`SIGNOFF PASS lumut_fh: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`, and every one
-of the project's own checks of `make signoff` passed, review case R13 included (`runs/signoff/release_1_1.rst`).
-The build took 236 minutes on 12 threads. `signoff run --release` on the same build, with the figures it
-recorded, then gave `SIGNOFF PASS lumut_fh: 29 passed`, the record check among them. `signoff/pending` is empty. The specification's own aim for the clock
-tree's insertion (350 ps mean, 50 ps spread) stays missed. The sign-off command sets no limit on it, and
-`make signoff-clock-tree`, a check of `make signoff` added after the release, fails on that build. Release 1.0
-(commit f60d81f, `runs/signoff/release_run.rst`) ended in SIGNOFF FAIL. Release 1.2 is not yet released: its first
-build passed the sign-off command and missed the clock tree's aim (section Status).
+clone of that commit ended in `SIGNOFF PASS lumut_fh: 28 passed; not applicable: frozen, antenna, rebuilt, levels,
+faults, record`, with every one of the project's own checks of its day passing, review case R13 included
+(`runs/signoff/release_1_1.rst`); `signoff run --release` then gave `SIGNOFF PASS lumut_fh: 29 passed`. The clock
+insertion check, added after it, fails on that build (443.0 ps mean, 61.5 ps spread at SS). Release 1.0 (commit
+f60d81f, `runs/signoff/release_run.rst`) ended in SIGNOFF FAIL.
 
 ## Targets and results
 
-Every figure is from the release 1.1 build (`runs/signoff/release_1_1.rst`: a clean clone of 965a2cf), recorded in
-`runs/signoff.csv`, unless a row says otherwise. Its sign-off run gave SIGNOFF PASS, 28 checks passed.
+Every figure is from the release build that a column names, unless a row says otherwise: release 1.1's
+(`runs/signoff/release_1_1.rst`, a clean clone of 965a2cf) and release 1.2's (`runs/signoff/release_1_2.rst`, a
+clean clone of 7405a80, whose figures `runs/signoff.csv` and `runs/signoff/margins.txt` now hold). The sign-off run
+of each gave SIGNOFF PASS, 28 checks passed.
 
-| Target | Specification | Result | Source |
-|---|---|---|---|
-| Core clock, every mode and corner | 853.333 ps, no negative slack | setup +7.66 ps SS, +102.8 ps TT, +142.7 ps FF (func), +93.5 ps SS (shift); hold +12.2 ps SS, +15.2 ps TT, +7.22 ps FF (func and shift) | signoff `slack` |
-| Port budgets | as in the specification | met (45 of 45 slack items) | signoff `slack` |
-| Lookup latency to the farthest bank | at most 7 cycles | 5 cycles at bank 0 (the farthest from the die centre) in RTL and on the final netlist; 6 for the insert of a replace | signoff `bench` and `gatesim` (`runs/signoff/exit_evidence.txt`) |
-| Sustained 100 Gb/s feed of minimum-length A, E, D | no backpressure, events match the model | 102.03 Gb/s, 0 backpressure cycles; the workload run passes on the synthesized and final netlists from four start states | signoff `bench`, `gatesim` |
-| Every bench run on RTL and netlists | BENCH PASS | 16 of 16 on RTL, 24 of 24 on the synthesized and final netlists | signoff `bench`, `gatesim` |
-| Mutants | 85% of 30, 70% of 20 in control logic | 96.7% (one more proved equivalent by the command), 95% (survivors 31 and 109 listed, both proved equivalent by `make formal-survivors`) | signoff `mutants` |
-| RTL coverage | 90% of lines and branches | 97.89% of lines, 96.87% of branches, no exclusion | signoff `coverage` |
-| Equivalence, structure, crossings | pass | pass | signoff `equiv`, `structure`, `crossings` |
-| Final netlist against the RTL | pass | pass: 228 of 228 outputs, 10,012 of 10,015 register next states proved, 3 compare points on 20,000 random cycles | signoff `rtl` |
-| Scan chains | 15 core and 1 fabric chain, every flop | 16 chains (655 or 656 flops in each core chain, 132 in the fabric chain), flushed clean on the final netlist | `make signoff-scan` |
-| Cells | at most 1.5 x 100,000 | 45,235 after synthesis (42,716 without buffers and ties), 58,248 placed | signoff `size` |
-| Outline | die at most 143,505 um2 | 393.120 x 365.040 um, 143,505 um2 | signoff `goals` |
-| SLVT share | at most 32% of cells | 11.1% | `make signoff-final` |
-| Clock tree, core_clk | mean insertion at most 350 ps, spread at most 50 ps over the balanced leaves (SS) | missed: 443.0 ps, 61.5 ps on the routed extraction (443.5 ps and 124.7 ps over every register, the delayed leaves included) | `make signoff-clock-tree` (`runs/route/clock_insertion.rst`) |
-| Port-register skew | 5% of the period, 42.7 ps | 27.0 ps at SS, 14.9 ps at TT, 15.6 ps at FF | signoff `clocks` |
-| Clock-pin slew | 60 ps | 53.7 ps at TT | signoff `clocks` |
-| Slew and capacitance | 320 ps, Liberty | met: 297.6 ps at SS at the most, 15.8 fF | signoff `electrical` |
-| Hold buffers | fewer than 3,500 (specification, section Hold) | 3,284 (2,362 after the tree, 908 in the ECO, 14 in its last round) | stage logs, `make signoff-final` |
-| Static IR drop | at most 3% per rail | 2.53% VDD, 1.62% VSS | signoff `ir` |
-| Power on the workload | reported | 159.2 mW at SS | signoff `power` |
-| Reserved M7 tracks | every third track empty | no signal wire on M7 at all | `make signoff-reserved` |
-| Paths from input ports to clock-gate enables | none | none (708 enable pins) | `make signoff-gate-enables` |
-| Review case R13 | no negative slack with the top level's wires | met: setup +6.13 ps at SS, hold +7.12 ps at FF with the wires | `make signoff-coupling` |
-| Routed wire length | reported | 1,185,796 um; M5 336,436 um, M6 159,393 um, M7 0 um | signoff `routing`, `runs/signoff/margins.txt` |
-| DRC, LVS, routing rules | clean, no class beyond a stock block's | no judged DRC marker from 258 rules, no routing rule violation, no open or short, no shape missing from the GDS | signoff `drc`, `lvs`, `routing` |
+| Target | Specification | Release 1.1 (965a2cf) | Release 1.2 (7405a80) | Source |
+|---|---|---|---|---|
+| Core clock, every mode and corner | 853.333 ps, no negative slack | setup +7.66 ps SS, +102.8 ps TT, +142.7 ps FF (func), +93.5 ps SS (shift); hold +12.2 ps SS, +15.2 ps TT, +7.22 ps FF (func and shift) | setup +14.98 ps SS, +108.3 ps TT, +152.3 ps FF (func), +78.4 ps SS (shift); hold +23.6 ps SS, +18.7 ps TT, +10.59 ps FF (func and shift) | signoff `slack` |
+| Port budgets | as in the specification | met (45 of 45 slack items) | met (45 of 45 slack items) | signoff `slack` |
+| Lookup latency to the farthest bank | at most 7 cycles | 5 cycles at bank 0 (the farthest from the die centre) in RTL and on the final netlist; 6 for the insert of a replace | 5 cycles at bank 0 in RTL and on the final netlist; 6 for the insert of a replace | signoff `bench` and `gatesim` (`runs/signoff/exit_evidence.txt`) |
+| Sustained 100 Gb/s feed of minimum-length A, E, D | no backpressure, events match the model | 102.03 Gb/s, 0 backpressure cycles; the workload run passes on the synthesized and final netlists from four start states | 102.03 Gb/s, 0 backpressure cycles, on both netlists from four start states | signoff `bench`, `gatesim` |
+| Every bench run on RTL and netlists | BENCH PASS | 16 of 16 on RTL, 24 of 24 on the synthesized and final netlists | 16 of 16 on RTL, 24 of 24 on the netlists | signoff `bench`, `gatesim` |
+| Mutants | 85% of 30, 70% of 20 in control logic | 96.7% (one more proved equivalent by the command), 95% (survivors 31 and 109 listed, both proved equivalent by `make formal-survivors`) | 96.7%, 95% (the same survivors 31 and 109) | signoff `mutants` |
+| RTL coverage | 90% of lines and branches | 97.89% of lines, 96.87% of branches, no exclusion | 97.89% of lines, 96.87% of branches, no exclusion | signoff `coverage` |
+| Equivalence, structure, crossings | pass | pass | pass | signoff `equiv`, `structure`, `crossings` |
+| Final netlist against the RTL | pass | pass: 228 of 228 outputs, 10,012 of 10,015 register next states proved, 3 compare points on 20,000 random cycles | pass: 228 of 228 outputs, 10,009 of 10,012 register next states proved, 3 compare points on 20,000 random cycles | signoff `rtl` |
+| Scan chains | 15 core and 1 fabric chain, every flop | 16 chains (655 or 656 flops in each core chain, 132 in the fabric chain), flushed clean on the final netlist | 16 chains (655 or 656 flops, 132 in the fabric chain), flushed clean on the final netlist | `make signoff-scan` |
+| Cells | at most 1.5 x 100,000 | 45,235 after synthesis (42,716 without buffers and ties), 58,248 placed | 45,235 after synthesis (42,716 without buffers and ties), 56,174 placed | signoff `size` |
+| Outline | die at most 143,505 um2 | 393.120 x 365.040 um, 143,505 um2 | 393.120 x 365.040 um, 143,505 um2 | signoff `goals` |
+| SLVT share | at most 32% of cells | 11.1% | 11.3% | `make signoff-final` |
+| Clock tree, core_clk | mean insertion at most 350 ps, spread at most 50 ps over the balanced leaves (SS) | missed: 443.0 ps, 61.5 ps on the routed extraction (443.5 ps and 124.7 ps over every register, the delayed leaves included) | mean missed, spread met: 378.3 ps, 46.8 ps (380.1 ps and 109.8 ps over every register) | `make signoff-clock-tree` (`runs/route/clock_insertion.rst`) |
+| Port-register skew | 5% of the period, 42.7 ps | 27.0 ps at SS, 14.9 ps at TT, 15.6 ps at FF | 26.7 ps at SS, 17.1 ps at TT, 16.2 ps at FF | signoff `clocks` |
+| Clock-pin slew | 60 ps | 53.7 ps at TT | 54.0 ps at TT | signoff `clocks` |
+| Slew and capacitance | 320 ps, Liberty | met: 297.6 ps at SS at the most, 15.8 fF | met: 282.6 ps at SS at the most, 15.0 fF | signoff `electrical` |
+| Hold buffers | fewer than 3,500 (specification, section Hold) | 3,284 (2,362 after the tree, 908 in the ECO, 14 in its last round) | 2,605 (1,613 after the tree, 895 in the ECO, 97 in its last round) | stage logs, `make signoff-final` |
+| Static IR drop | at most 3% per rail | 2.53% VDD, 1.62% VSS | 2.57% VDD, 1.88% VSS | signoff `ir` |
+| Power on the workload | reported | 159.2 mW at SS | 157.2 mW at SS (10.0 mW in the clock network) | signoff `power` |
+| Reserved M7 tracks | every third track empty | no signal wire on M7 at all | no signal wire on M7 at all | `make signoff-reserved` |
+| Paths from input ports to clock-gate enables | none | none (708 enable pins) | none (708 enable pins) | `make signoff-gate-enables` |
+| Review case R13 | no negative slack with the top level's wires | met: setup +6.13 ps at SS, hold +7.12 ps at FF with the wires | failed as run at 7405a80, on a fault of the case's script (hold -3.20 ps at FF without the wires, where sign-off read +10.59 ps); with the script of 64dc7aa on the same database, met: setup +7.57 ps at SS, hold +8.05 ps at FF with the wires | `make signoff-coupling` |
+| Routed wire length | reported | 1,185,796 um; M5 336,436 um, M6 159,393 um, M7 0 um | 1,185,097 um; M5 332,881 um, M6 156,879 um, M7 0 um | signoff `routing`, `runs/signoff/margins.txt` |
+| DRC, LVS, routing rules | clean, no class beyond a stock block's | no judged DRC marker from 258 rules, no routing rule violation, no open or short, no shape missing from the GDS | no judged DRC marker from 258 rules, no routing rule violation, no open or short, no shape missing from the GDS | signoff `drc`, `lvs`, `routing` |
+
+## Release 1.2 targets
+
+Release 1.2 keeps the function and the limits above and recovers power and area in the clock tree and the hold
+cells. Its targets, each against release 1.1's figure, and the figures of the release 1.2 build
+(`runs/signoff/release_1_2.rst`):
+
+| Target of release 1.2 | Release 1.1 | Release 1.2 | Met | Source |
+|---|---|---|---|---|
+| SIGNOFF PASS with the lock compared, every own check of `make signoff` passing | SIGNOFF PASS, 11 of 11 own checks (the clock check came later) | SIGNOFF PASS, 10 of 12 own checks: `make signoff-clock-tree` failed on the mean, review case R13 on a fault of its script (it passes on the same database with the script of 64dc7aa) | no | `make signoff` |
+| Core clock at SS, balanced leaves: mean insertion at most 350 ps | 443.0 ps | 378.3 ps | no | `make signoff-clock-tree` |
+| Core clock at SS, balanced leaves: spread at most 50 ps | 61.5 ps | 46.8 ps | yes | `make signoff-clock-tree` |
+| Fabric clock spread at SS at most 50 ps | 53.6 ps | 39.9 ps | yes | `make signoff-clock-tree` |
+| Hold cells in the final netlist at most 2,000, by class: scan inputs, macro pins, register D pins (of them ingress), other | 3,284: 1,370, 797, 824 (454), 279 (routed trial of 26 December) | 2,605: 817, 751, 805 (449), 232 | no | `make hold-endpoints`, `make cell-classes` |
+| Placed cells fewer than 58,248; padding buffers and `scan_en` cells apart | 58,248; 1,530 leaf pads, 102 tap chain buffers; 703 `scan_en` buffers | 56,174; 570 leaf pads, 115 tap chain buffers; 498 `scan_en` buffers (130.7 um2 against 203.3 um2) | yes | `make cell-classes` |
+| Power on the workload at SS below 159.2 mW in all and 12.0 mW in the clock network; standard cells' share beside | 159.2, 12.0; 22.9 mW | 157.2, 10.0; 21.0 mW | yes | signoff `power` |
+| Worst setup at SS and hold at FF not below +7.66 ps and +7.22 ps | +7.66 ps, +7.22 ps | +14.98 ps, +10.59 ps | yes | signoff `slack` |
+
+The standard cells' share is the total less the macros' 136.2 mW. Release 1.1's hold classes are from its routed
+trial of 26 December, the class count having been written after its build; its total equals the build's.
+
+Two targets are missed, and with them the first row's own checks: the clock check fails on the mean, and review
+case R13 failed in the build on its script's fault, not the block's (section Status). Each missed target had three
+or more attempts at its cause, recorded in the run records named below.
+
+**Core clock mean insertion: 378.3 ps at SS, against 350 ps** (release 1.1: 443.0 ps). What limits it is the trunk
+from the clock pin, in the middle of the south edge, to the taps of the west column: on the routed block it reaches
+that column's feed about 230 ps after the pin at SS, and the taps' own trees add about 100 to 150 ps below their
+roots. Every other tap is padded to the latest, so the mean follows the longest trunk. Attempts:
+
+1. The trunk itself (run record "Core clock tap trees", section Trials): INVx13 pairs in place of every buffer
+   (slower, 828 ps at the tap input), BUFx24 branches with hops of 120 or 150 um (344.1 ps against 345.2 ps at the
+   latest tap input), the tree builder's clustering, levels and buffer options (at most 2 ps on the mean), and clock
+   wires on M5 and M6 only, or with wider wires on M5 and M6 (the trunk alone routed: 14 ps earlier at the latest
+   tap, and the detailed router kept the default widths).
+2. Trees of the project's own below the taps, cut by registers, in place of the tree builder's: 492.1 ps to 459.1 ps
+   at the tree stage, and 411.7 ps routed in the first release 1.2 build (run records "Core clock tap trees" and
+   "Release 1.2, first build from a clean clone").
+3. The taps balanced again on the routed wires in the ECO stage, by removing whole chain buffers from the late taps:
+   411.7 ps to 378.3 ps, and the spread 68.6 ps to 46.8 ps (run record "Tap balance on the routed wires").
+
+Not tried: a clock pin nearer the sinks' centre (x = 205 um in place of 230 um would bring the west and east columns
+to about the same distance, 326 and 330 um against 356 um). It moves a pin and needs a new floorplan and pin order.
+
+**Hold cells: 2,605 in the final netlist, against 2,000** (release 1.1: 3,284). What limits it, by class:
+
+- Macro pins, 751 (732 at the order-table banks): the SRAM views ask 50 ps of hold at every input and corner (about
+  63 ps at FF with the derates), and the write copies beside each channel reach the macros' data pins over little
+  wire (run record "Clock delay of the write copies"). The copies' clock pads (448 registers, 43 ps late at SS)
+  answer part of it; the split of the 751 by driver was not read.
+- Scan inputs, 817: 265 after the tree, the rest added by the ECO on the routed clock, whose taps the route moved by
+  21 to 43 ps against the placement estimate on which the chains were ordered; the tree stage also repairs with a
+  10 ps margin where the ECO uses 12 ps, so shift paths between the two get cells in the ECO.
+- Register D pins, 805 (449 at the ingress): a path from an input port gets no clock reconvergence credit, so the
+  derates of both clock paths count (43 to 45 ps at FF, review case R37), and the ECO's last round, which counted
+  the port budgets from a register picked without the wires, put 66 of its 97 delay cells on ingress D pins
+  (*After the release* in the run record).
+- Other gates, 232.
+
+Attempts:
+
+1. The scan chains ordered by clock arrival after the tree, from later leaves to earlier ones on a hold model of the
+   shift path: scan hold cells after the tree 947 to 358 on the release 1.1 placement (run record "Scan order by
+   clock arrival"), 1,370 to 817 in the final netlist.
+2. The ingress registers hung on earlier leaves of their own: 466 to 347 hold cells on ingress D pins after the tree
+   (run record "Ingress hold: the ingress registers clocked ahead of the mean"), 454 to 449 in the final netlist.
+3. The skew between leaves that hold repair pays for, at the core clock's taps: tap trees cut by registers (2,362 to
+   2,136 hold cells after the tree, run record "Core clock tap trees") and the taps balanced on the routed wires
+   (2,665 to 2,605 in the final netlist on the same first route, run record "Tap balance on the routed wires").
+4. After the release: the ECO's last round with the port budgets read on its extracted wires, 2,605 to 2,531 on a
+   copy of the release 1.2 build's first route (run record "Release 1.2: sign-off from a clean clone", section After
+   the release); not in a clean-clone build.
 
 ## Tools
 
@@ -136,9 +222,11 @@ session of their own, `flow/extract.tcl`), with Steiner estimates for the nets t
 delay cells in front of hold endpoints that the repair leaves, legalizes only what changed, takes the wires off only
 the nets whose pins changed or moved and routes those globally and in detail over the other nets' wires. Its log gives
 the estimate before its route beside the extraction after it. A last round (`flow/eco_mend.tcl`) then puts a delay
-cell in front of each hold endpoint left under 5 ps at FF and repairs slew on the ECO's own routed wires, and routes
-what it changed. Before its repair it pads the early leaves of port registers and delays the clock of registers that
-capture failing setup paths, on the routed arrivals (`flow/clock_leaves.tcl`). Its hold repair also sees the
+cell in front of each hold endpoint left under 9 ps at FF and repairs slew on the ECO's own routed wires, and routes
+what it changed. Before its repair the ECO balances the core clock's taps on the routed wires by taking whole chain
+buffers out of the late taps (`flow/tap_balance.tcl`), reads its constraints again, pads the early leaves of port
+registers and delays the clock of registers that capture failing setup paths, on the routed arrivals
+(`flow/clock_leaves.tcl`). Its hold repair also sees the
 shift-mode bound on `core_rst_n`. The global routes use resistance-aware layer assignment (`ENABLE_RESISTANCE_AWARE`)
 and keep signals on M2 to M6. The global-route stage repairs only slew, capacitance and wires longer than 120 um, on
 its own parasitics, before the first detailed route. After global placement the placement stage moves each bank's
@@ -164,29 +252,28 @@ select gates next to its read pins (`flow/select_gates.tcl`) and adds the spare 
 
 ## Status
 
-Release 1.1 is commit 965a2cf, with the verdict SIGNOFF PASS from `make signoff` on a clean clone of that commit with
-the locked limits compared (`runs/signoff/release_1_1.rst`). Release 1.0 is commit f60d81f, which ended in SIGNOFF
-FAIL (`runs/signoff/release_run.rst`). Release 1.1 stays the signed-off release.
+Release 1.2 is commit 7405a80, with the verdict SIGNOFF PASS from `make signoff` on a clean clone of that commit
+with the three locked items compared (`runs/signoff/release_1_2.rst`), and it is the signed-off release. Release 1.1
+is commit 965a2cf (`runs/signoff/release_1_1.rst`), release 1.0 commit f60d81f, which ended in SIGNOFF FAIL
+(`runs/signoff/release_run.rst`).
 
-Commits after 965a2cf work towards release 1.2, which keeps the function and the targets and recovers power and area
-in the clock tree and the hold cells. They add `make signoff-clock-tree`, which measures the clock insertion on the
-routed block and fails where the specification's aim is missed, and `make cell-classes`; and they change the
-clock-tree stage: the core clock's taps get trees of their own and the tree builder no longer runs, the fabric
-clock's tree is built from its pin, the ingress registers move to earlier leaves, `scan_en` gets a planned tree, and
-the scan chains are ordered by clock arrival after the tree (`runs/route/tree_stage_1_2.rst`). The first release 1.2
-build, `make signoff NUM_CORES=12 SIGNOFF_ARGS="--record -j 8"` on a clean clone of 1cb8262 with the lock compared,
-ended in `SIGNOFF PASS lumut_fh: 28 passed` with 11 of the 12 own checks passing: setup +11.1 ps at SS, hold +10.0
-ps at FF, 2,665 hold cells, 56,300 placed cells, 157.6 mW with 10.4 mW in the clock network, the fabric clock's
-spread 40.5 ps; `make signoff-clock-tree` failed on the core clock's balanced leaves, 411.7 ps mean and 68.6 ps
-spread at SS (`runs/signoff/release_1_2_build_1.rst`). That build is not released. The ECO stage since balances the
-core clock's taps on the routed wires (`flow/tap_balance.tcl`): on that build's own first route the step brought the
-balanced leaves to 378.3 ps and 46.8 ps, with 2,604 hold cells and 157.2 mW, and setup then fell to +6.87 ps at SS,
-since the ECO's repairs had counted the port budgets from the mean before the balance; the ECO now reads its
-constraints again after the balance and repairs setup with an 8 ps margin. Run so on the same first route, the ECO
-and the final stage gave 378.3 ps and 46.8 ps, setup +14.98 ps at SS, hold +10.6 ps at FF, 2,605 hold cells, 56,174
-placed cells and 157.2 mW with 10.0 mW in the clock network, and the sign-off command's slack, clocks, electrical
-and power checks passed on it (`runs/route/tap_balance.rst`). Release 1.2 needs a build from a clean clone with
-these changes.
+Release 1.2 keeps the function and the limits of release 1.1 and recovers power and area in the clock tree and the
+hold cells. Against release 1.1 it adds `make signoff-clock-tree`, which measures the clock insertion on the routed
+block and fails where the specification's aim is missed, and `make cell-classes`; in the clock-tree stage the core
+clock's taps get trees of their own and the tree builder no longer runs, the fabric clock's tree is built from its
+pin, the ingress registers move to earlier leaves, `scan_en` gets a planned tree, and the scan chains are ordered by
+clock arrival after the tree (`runs/route/tree_stage_1_2.rst`); and the ECO stage balances the core clock's taps on
+the routed wires (`runs/route/tap_balance.rst`). A first release 1.2 build, of 1cb8262 without the tap balance,
+passed the sign-off command and was not released (`runs/signoff/release_1_2_build_1.rst`). Two of release 1.2's
+targets are missed (section *Release 1.2 targets*), and in its build two own checks failed: the clock check, on the
+core clock's mean insertion, and review case R13, on a fault of the case's own script (below).
+
+Commits after 7405a80 work towards the next release. 64dc7aa corrects review case R13's script, which read the
+constraints only before the SPEF: with it the case passes on the release 1.2 build's own database (run record
+"Release 1.2: sign-off from a clean clone", section Review case R13). 2214df0 makes the ECO and its last round read
+their constraints after their extraction: on a copy of the release 1.2 build's first route the last round then saw
+the port budgets as the sign-off command does and left 2,531 hold cells in place of 2,605 (same record, section
+After the release, and review case R41). No build from a clean clone has run with either.
 
 Closed:
 
@@ -199,28 +286,26 @@ Closed:
 - The flow from a clean checkout to GDS, the ECO stage with its last round on its own routed wires, the hand-off
   views and `make signoff`, which runs the sign-off command and the project's own checks, goes on after a failing
   check and ends with the verdict.
-- Every check of the sign-off command in the release 1.1 build: slack at every mode and corner (setup +7.66 ps at
-  SS, hold +7.22 ps at FF), electrical, clocks, rtl, the 24 gate-level runs, equiv, structure, crossings, routing,
-  drc, lvs, ir, power, mutants, coverage, bench and the lock.
-- The project's own checks in the same build: review case R13 (setup +6.13 ps, hold +7.12 ps with the top level's
-  wires), no input port reaching a clock-gate enable (review case R15), no signal on M7, the scan flush of the final
-  netlist, the floorplan, SLVT share, the four-state reset check, and the hand-off views with their checks.
+- Every check of the sign-off command in the release 1.2 build, as in release 1.1's: slack at every mode and corner
+  (setup +14.98 ps at SS, hold +10.59 ps at FF), electrical, clocks, rtl, the 24 gate-level runs, equiv, structure,
+  crossings, routing, drc, lvs, ir, power, mutants, coverage, bench and the lock of three items.
+- The project's own checks in the same build, but for the two above: no input port reaching a clock-gate enable
+  (review case R15), no signal on M7, the scan flush of the final netlist, the floorplan, SLVT share, the four-state
+  reset check, the exit evidence, the margins, and the hand-off views with their checks.
 - Hold after the ECO's route (review case R33): the ECO's hold estimate is optimistic by 9 to 19 ps against its
   routed result, and its last round mends the endpoints left under 9 ps at FF on its extracted wires
-  (`runs/route/eco_mend.rst`); release 1.1 used 5 ps, and in its build the round put 14 delay cells and mended two slews.
+  (`runs/route/eco_mend.rst`); release 1.1 used 5 ps.
+- The scan-enable net's tree: release 1.2 carries the planned tree (run record "Scan-enable tree from the pin"), 498
+  BUFx12f that reach the flops' SE pins between 315.9 and 543.4 ps at SS on the hand-off SPEF, in place of release
+  1.1's chain of about 30 repeaters (up to 2,525 ps).
 
 Open:
 
-- The clock tree: the specification's aim of 350 ps mean insertion and 50 ps spread at SS is no limit of the
-  sign-off command, and `make signoff-clock-tree` fails where it is missed. Release 1.1 read 443.0 ps and 61.5 ps on
-  its routed extraction, the fabric clock's spread 53.6 ps (`runs/route/clock_insertion.rst`). The first release 1.2
-  build read 411.7 ps and 68.6 ps, the fabric clock 40.5 ps (`runs/signoff/release_1_2_build_1.rst`). The spread
-  came from taps balanced on placement estimates that the route beat by 21 to 43 ps, more on the longer trunks; a
-  clock wire estimate fitted to the route still left 21.7 ps between the taps, and the balance on the routed wires
-  in the ECO reached 46.8 ps with 378.3 ps mean on that build's first route (`runs/route/tap_balance.rst`), not yet
-  in a clean-clone build. The mean stays over the aim: the trunk from the south pin to the outer columns takes about
-  230 ps at SS routed, and INVx13 pairs, BUFx24 branches, 150 um hops, the tree builder's options and clock layers
-  on M5 and M6 were tried on it (`runs/route/core_tap_trees.rst`).
+- The core clock's mean insertion: the specification's aim of 350 ps at SS is no limit of the sign-off command,
+  and `make signoff-clock-tree` fails where it is missed. Release 1.1 read 443.0 ps, release 1.2 378.3 ps (spread
+  61.5 ps and 46.8 ps, the aim of 50 ps met in release 1.2). What limits the mean and what was tried is in section
+  *Release 1.2 targets*; a clock pin nearer the sinks' centre, a hand-off change, was not tried.
+- Hold cells: 2,605 in release 1.2 against the target of 2,000 (section *Release 1.2 targets*).
 - The ECO's hold estimate is corrected after its route rather than at its cause, the Steiner estimates of the nets
   that its repair makes (specification, section ECO). The last round's route of 35 nets took 27 minutes on 12
   threads.
@@ -230,13 +315,10 @@ Open:
   command's early checks on its database (`runs/route/clock_pins.rst`).
 - The first detailed route's tail: its last violations lie where the clock trunk's west column, stacked clock pads
   and the return tree's channel 0 crowd M3 (`runs/route/route_tail.rst`). Padding the pads was tried on a cut copy
-  and not adopted. The first route took 62.5 minutes in the release build.
-- The scan-enable net: both modes hold `scan_en` constant, so its transitions are timed in neither. In release 1.1 a
-  change reaches the scan flops' SE pins up to 2,525 ps after a core clock edge at SS, behind a chain of about 30
-  repeaters, measured with `scripts/scan_enable_arrivals.tcl`; the integration notes give the test program's rule.
-  The flow after release 1.1 builds a planned tree in place of the chain (run record "Scan-enable tree from the
-  pin"); on the final database of the first release 1.2 build it holds 498 BUFx12f and reaches the flops' SE pins
-  between 309.3 and 535.3 ps at SS on the hand-off SPEF. The rule stays until a release carries the tree.
+  and not adopted. The first route took 50.5 minutes in the release 1.2 build.
+- The scan-enable net's transitions: both modes hold `scan_en` constant, so its transitions are timed in neither.
+  The integration notes give the test program's rule, written for release 1.1's chain; with release 1.2's tree a
+  change arrives by 543.4 ps at SS, and a tighter rule has not been written.
 - Survivors of the mutant draw. Survivor 30 (a lost reset of the ingress's header-truncation pulse), which the
   release build's draw numbers 31, is proved equivalent under the reset rule by `make formal-survivor30`, and the
   sign-off command still lists it because its own proof does not decide it. The ingress change of f89f9fb moved the draw, which now also leaves survivor 109
