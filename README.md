@@ -100,9 +100,10 @@ case R13 failed in the build on its script's fault, not the block's (section Sta
 or more attempts at its cause, recorded in the run records named below.
 
 **Core clock mean insertion: 378.3 ps at SS, against 350 ps** (release 1.1: 443.0 ps). What limits it is the trunk
-from the clock pin, in the middle of the south edge, to the taps of the west column: on the routed block it reaches
-that column's feed about 230 ps after the pin at SS, and the taps' own trees add about 100 to 150 ps below their
-roots. Every other tap is padded to the latest, so the mean follows the longest trunk. Attempts:
+from the clock pin, in the middle of the south edge, to the taps of the west column: routed, it reaches that
+column's feed 230 ps after the pin at SS (routed trial of 50d635a, run record "Tap balance on the routed wires"),
+and the taps' chain buffers and trees add about 150 ps below it. Every other tap is padded to the latest, so the
+mean follows the longest trunk. Attempts:
 
 1. The trunk itself (run record "Core clock tap trees", section Trials): INVx13 pairs in place of every buffer
    (slower, 828 ps at the tap input), BUFx24 branches with hops of 120 or 150 um (344.1 ps against 345.2 ps at the
