@@ -98,8 +98,10 @@ set_false_path -setup -to [get_ports scan_out*]
 set_max_delay 853.333 -ignore_clock_latency -from [get_clocks ahb_hclk] -to [get_clocks core_clk]
 # The request passes a two-stage synchronizer and the data is held while it is high, so hold is meaningless here.
 set_false_path -hold -from [get_clocks ahb_hclk] -to [get_clocks core_clk]
-# The only paths from the core to the fabric are the acknowledge level, the read data and error held with it, and the
-# core-ready flag. The same one-period bound keeps the read data and error ahead of the acknowledge.
+# The only paths from the core to the fabric are the acknowledge level, the read data and error loaded with it, and
+# the core-ready flag. The same one-period bound keeps the read data and error ahead of the acknowledge.
 set_max_delay 853.333 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ahb_hclk]
-# Acknowledge and ready pass two-stage synchronizers and the read data is held with them, so hold is meaningless here.
+# Acknowledge and ready pass two-stage synchronizers. The core loads the read data and error no later than the
+# acknowledge's rise and keeps them, across a core reset too, until it sees the request fall, and the AHB slave samples
+# them only between its synchronized acknowledge's rise and its request's fall, so hold is meaningless here.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ahb_hclk]

@@ -75,7 +75,7 @@ set_output_delay {*}$fabric_outside -min 0 $fabric_outputs
 set_max_delay 853.333 -ignore_clock_latency -from [get_clocks ahb_hclk] -to [get_clocks core_clk]
 # The request passes a two-stage synchronizer, so hold on this crossing is meaningless.
 set_false_path -hold -from [get_clocks ahb_hclk] -to [get_clocks core_clk]
-# The only paths from the core to the fabric are the acknowledge level, the read data and error held with it, and
+# The only paths from the core to the fabric are the acknowledge level, the read data and error loaded with it, and
 # the core-ready flag. Only the acknowledge and ready synchronizers capture them while scan_en is high, and the
 # functional bound stays.
 set_max_delay 853.333 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ahb_hclk]

@@ -285,8 +285,9 @@ FF. The following are outside both, and the top level or the test program must a
      - The release passes the two-stage synchronizer. Its assertion is bounded to one core period from the pin
        (``set_max_delay``, no clock latency).
    * - Hold between ``core_clk`` and ``ahb_hclk``
-     - Every crossing passes a two-stage synchronizer with its data held. The data is bounded to one core period each
-       way (``set_max_delay -ignore_clock_latency``).
+     - Every crossing passes a two-stage synchronizer with its data held. The core keeps the read data and error, a
+       core reset included, from the acknowledge's rise until it sees the request fall. The data is bounded to one
+       core period each way (``set_max_delay -ignore_clock_latency``).
    * - Setup into ``scan_in`` and out of ``scan_out`` in the functional mode
      - The scan flops ignore SI while ``scan_en`` is low, and nothing reads the chain tails. Their hold checks stay.
    * - Coupling from the top level's wires on the reserved M7 tracks

@@ -468,9 +468,12 @@ more edges and drop a transfer that starts in the first cycle after the reset.
 
 The bridge is a four-phase level handshake whose reset state, both levels low, is idle on both sides. A reset of
 either side therefore never makes the other side see a request or an acknowledge that was not sent. The held
-address and data are loaded only while both levels are low, and a fabric reset does not clear them. A synchronized
-core-ready flag (out of reset and sweep done) crosses into the fabric domain, and while it is low the slave answers
-every access with ERROR itself.
+address and data are loaded only while both levels are low, and a fabric reset does not clear them. The core loads
+the read data and error no later than it raises the acknowledge, and keeps them until it sees the request fall. A
+core reset keeps a raised acknowledge, and the response beside it, until then, since the slave may already have
+caught it, so the core never answers a request twice and the response never changes while the slave can sample it.
+A synchronized core-ready flag (out of reset and sweep done) crosses into the fabric domain, and while it is low
+the slave answers every access with ERROR itself.
 
 Scan
 ~~~~

@@ -176,10 +176,18 @@ module lumut_regs
   // Sequence the handshake
   // A request that falls while a table command runs belongs to a transfer cut off by a fabric reset. The command
   // finishes without an acknowledge, so the next transfer never takes its response.
+  // The fabric side samples bridge_error and bridge_read_data from the acknowledge's rise until its request falls.
+  // A core reset therefore keeps a raised acknowledge, with the response beside it, until the synchronized request
+  // falls, as HOLD does; the core never answers that request again. A request not yet acknowledged is answered after
+  // the reset, with ERROR while the core sweeps.
   always_ff @(posedge clk) begin
     if (rst) begin
-      state <= IDLE;
-      bridge_acknowledge <= 1'b0;
+      if (bridge_acknowledge && request_sync) begin
+        state <= HOLD;
+      end else begin
+        state <= IDLE;
+        bridge_acknowledge <= 1'b0;
+      end
       sub_request <= 1'b0;
     end else begin
       case (state)
@@ -224,10 +232,10 @@ module lumut_regs
   end
 
   // Load the response with the acknowledge
+  // Only an access from IDLE out of reset loads it, so it stays unchanged while the acknowledge is high, across a core
+  // reset too. A reset would change it while the fabric side may sample it.
   always_ff @(posedge clk) begin
-    if (rst) begin
-      bridge_error <= 1'b0;
-    end else if (access) begin
+    if (access && !rst) begin
       bridge_error <= !ready || !mapped;
     end
   end

@@ -112,7 +112,7 @@ reason = "held by the AHB slave from the request's rise until the acknowledge; t
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.bridge_read_data", "u_regs.bridge_error"]
-reason = "held by the core from the acknowledge's rise until the request falls; the AHB slave reads them only once the synchronized acknowledge has risen"
+reason = "loaded by the core no later than the acknowledge's rise and held, across a core reset too, until the core sees the request fall; the AHB slave reads them only once its synchronized acknowledge has risen, and not after its request falls"
 
 # Constant and unread ports of the netlist
 [[allow]]
