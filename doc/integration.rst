@@ -203,7 +203,9 @@ Clocks and resets
    * - ``core_clk``
      - 1.171875 GHz (853.333 ps), three times the 390.625 MHz word clock of a 25G PCS lane. 100 MHz in scan shift.
    * - ``ahb_hclk``
-     - 500 MHz, asynchronous to ``core_clk``. 100 MHz in scan shift.
+     - 500 MHz or slower, asynchronous to ``core_clk``. 100 MHz in scan shift. At 500 MHz a transfer that crosses
+       into the core takes at most eight wait states, and a ``SUB_CMD`` write that starts a table command at most
+       ten (interface specification, section Registers). A slower clock never adds wait states.
    * - ``core_rst_n``
      - Active low, asserted asynchronously, at least four ``core_clk`` cycles long. The block bounds its own wire
        from the pin to the synchronizer to one core period.

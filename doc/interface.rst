@@ -121,7 +121,9 @@ The ingress keeps an expected sequence number and handles each packet in this or
    A smaller one means an old or duplicate packet, which is dropped and counted in ``PKT_DUPLICATE``.
 
 An accepted packet is counted in ``PKT_ACCEPTED`` and sets the expected sequence to its sequence number plus its
-message count. A dropped packet changes nothing else, and none of its messages are counted.
+message count, modulo 2\ :sup:`64`. Sequence numbers are compared as unsigned 64-bit numbers. The count only moves
+the expected sequence, and every message up to the end of an accepted packet is parsed, whatever the count says. A
+dropped packet changes nothing else, and none of its messages are counted.
 
 After a core reset the ingress discards every beat up to and including the first beat with ``s_axis_tlast`` set,
 and parses the beat after it as a header. Because the MAC can be in the middle of a packet when the reset comes, the
@@ -184,18 +186,19 @@ A message is skipped, with no effect on the table, in these cases, each counted 
 
    * - Case
      - Counter
+   * - The message, or its 2-byte length, runs past the end of the packet
+     - ``MSG_TRUNCATED``
    * - Length zero, or a type not in the table
      - ``MSG_UNKNOWN``
    * - A handled type whose length differs from the table
      - ``MSG_BAD_LENGTH``
-   * - The message, or its 2-byte length, runs past the end of the packet
-     - ``MSG_TRUNCATED``
    * - A type other than ``P`` whose reference (or, for ``U``, either reference) has any of bits 63:58 set
      - ``REF_REJECTED``
 
-Every other handled message is counted in ``MSG_HANDLED`` and goes to the book builder. Skipped messages of any
-length are passed over by their length, and the next message is parsed normally. A run of short messages can hold
-``s_axis_tready`` low while the framer works through them, since it takes one message a cycle.
+When several apply, only the first in the table is counted. Every other handled message is counted in
+``MSG_HANDLED`` and goes to the book builder. Skipped messages of any length are passed over by their length, and
+the next message is parsed normally. A run of short messages can hold ``s_axis_tready`` low while the framer works
+through them, since it takes one message a cycle.
 
 Order table
 -----------
@@ -244,7 +247,8 @@ A message that cannot act emits no event and is counted once:
 
    * - Case
      - Counter
-   * - ``A``, ``F`` or ``P`` whose locate is not subscribed, or is 4,096 or more
+   * - ``A``, ``F`` or ``P`` whose locate is not subscribed, or is 4,096 or more (filtered without a subscription
+       lookup, so no ECC counter moves)
      - ``FILTERED``
    * - ``A``, ``F``, or the insert of ``U``, whose key is already in the table
      - ``ADD_DUPLICATE``
@@ -313,9 +317,10 @@ Latency
 -------
 
 With both queues empty, ``evt_ready`` high and the framer idle, each handled message follows fixed latencies, counted
-in core cycles. The framer is idle when no other message ends in the beats that carry this one. It finds one message
-end a cycle, so a run of short unhandled messages ahead of a handled one delays it by a cycle for each.
-Call ``c`` the cycle in which the beat that carries the message's last byte is accepted.
+in core cycles. Call ``c`` the cycle in which the beat that carries the message's last byte is accepted. The framer
+is idle when no other message ends in the beats that carry this one. It finds one message end a cycle, so k short
+unhandled messages ahead of a handled one put its event at ``c' + 15 + k``, where ``c'`` is the cycle in which its
+beat would have been accepted had the framer not held ``s_axis_tready`` low for them.
 
 .. list-table::
    :header-rows: 1
@@ -330,7 +335,8 @@ Call ``c`` the cycle in which the beat that carries the message's last byte is a
      - ``c + 15``
 
 The lookup latency is measured at the ports as the cycle of the event on ``evt_data`` less ``c``, less 9, less 1. It
-is five cycles for every bank and must not exceed seven. The insert of a ``U`` follows its removal by one cycle.
+is five cycles for every bank and must not exceed seven. The insert of a ``U`` follows its removal by one cycle
+unless it waits for a bank or for room in the event queue, and ``BANK_STALLS`` counts its bank wait like any other.
 
 The book builder takes one message a cycle while updates hit different banks, or the same set of one bank. When a
 message would read a bank in the cycle in which an older update writes another set of that bank, it waits one cycle
@@ -343,7 +349,10 @@ The AHB-Lite slave decodes ``haddr[15:0]``. Every register is 32 bits wide and m
 (``hsize`` = 2, ``haddr[1:0]`` = 0). Any other size or alignment, and any address not in the table, gets an ERROR
 response and has no effect. Writes to read-only registers are ignored and get OKAY. IDLE and BUSY transfers get a
 zero-wait OKAY. Every other transfer crosses into the core domain and is held with ``hreadyout`` low until the core
-has performed it.
+has performed it. At the specified clocks such a transfer takes five to eight wait states, and a ``SUB_CMD`` write
+that starts a table command up to ten. The upper figures allow one more cycle in each synchronizer and the crossing
+wires at their bound of one core period. ``ahb_hclk`` may run at any frequency up to 500 MHz, and a slower clock
+never adds wait states.
 
 .. list-table::
    :header-rows: 1
@@ -420,6 +429,13 @@ has performed it.
      - 0
      - See below. A write of any value clears the counter.
 
+Bits that the table does not name (``CTRL`` 31:1, ``SESSION_HI`` 31:16, ``SUB_INDEX`` 31:12 and ``SUB_CHECK`` 31:7)
+read as zero, and writes to them are ignored.
+
+A write to ``CTRL`` or to a session register can meet the header check of a packet. That packet sees the old or the
+new value, and which one is free. Every packet whose first beat is accepted after the transfer has ended sees the
+new value.
+
 A subscription entry is 32 bits, of which bit 0 is the subscribed flag. Bits 31:1 are stored for software and read
 back, and the hardware does not use them. A ``SUB_CMD`` write finishes its transfer only when the table access is
 done, so the next transfer sees its result.
@@ -483,7 +499,8 @@ done, so the next transfer sees its result.
      - Cycles in which the message queue head waited for a bank
    * - 0x0144
      - ``INGRESS_STALLS``
-     - Cycles with ``s_axis_tvalid`` high and ``s_axis_tready`` low, after the initialization sweep
+     - Cycles with ``s_axis_tvalid`` high and ``s_axis_tready`` low, from the cycle before ``s_axis_tready`` rises
+       at the end of the initialization sweep
 
 Counters are 32 bits and wrap. A read and an increment in the same cycle return the old or the new value, and the
 order is free. A clear and an increment in the same cycle leave zero.

@@ -101,8 +101,8 @@ The data flow runs west to east through the units below.
      - Holds eight 192-bit events in a ring in front of ``evt_data``. Each event is written at the write pointer,
        and ``evt_data`` is the entry under the read pointer, through an eight-way multiplexer. ``evt_ready`` moves
        only the read pointer, the count and ``evt_valid``, so that no port reaches the 192 data flops or a clock
-       gate. The book builder loads a message only when the queue has room for every event that the pipeline can
-       still produce.
+       gate. The book builder makes each load, either half of a replace included, only when the queue has room
+       for its event beyond every event already in flight.
    * - AHB bridge and registers
      - An AHB-Lite slave in the fabric domain, a four-phase level handshake with held address and data into the
        core domain, and the configuration, counters and indirect subscription-table access in the core domain.
@@ -163,8 +163,9 @@ itself, because that update's write carries the whole word. Otherwise the head w
 test is repeated. The decision uses keys alone. A run of updates to one order therefore never waits, and the
 pipeline takes one message a cycle while no update meets a write of another set in its own bank.
 
-A replace takes two loads in consecutive cycles: a removal of the old key, and an insert of the new key that takes
-its instrument and side from the removal. It produces a delete event and then an add event.
+A replace stays at the queue head for two loads, a removal of the old key and then an insert of the new key that
+takes its instrument and side from the removal. The insert is loaded in the next cycle unless it waits, like any
+load, for a bank or for room in the event queue. The replace produces a delete event and then an add event.
 
 Key map and capacity
 --------------------
@@ -856,9 +857,10 @@ The model found the following, and these decisions were taken.
    the reset loses every event not yet taken. A neighbor that keeps its book through the reset holds orders that the
    slice no longer has, and a later add of one of their keys gives it a second copy. The model therefore resets the
    neighbor with the core domain, and the integration notes ask the top level to do the same.
-3. **Room for a replace.** A replace produces two events without a stall between its loads, so it must be loaded
-   only when the event queue has room for both. With room for one the queue overflows. The rule of the event queue
-   above covers it, and the ``replace`` and ``mixed`` runs exercise it under backpressure.
+3. **Room for a replace.** A replace produces two events, and a replace loaded whole on room for one overflows
+   the event queue. Each of its two loads therefore waits until the queue has room for its own event beyond those
+   already in flight. The rule of the event queue above covers it, and the ``replace`` and ``mixed`` runs exercise
+   it under backpressure.
 4. **Order of the drop counts.** When several drops apply to one add, it is counted once, in this order: not
    subscribed, then key already present, then set full. An add of a live key into a full set is therefore a
    duplicate (run ``fill``), and an add of a live key whose instrument is not subscribed is filtered (runs ``mixed``
