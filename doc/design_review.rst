@@ -55,9 +55,12 @@ in the same form.
        request that no master had issued, and a core reset let the next write end OKAY without being performed.
      - high
      - A four-phase level handshake, idle with both levels low. The held address and data are loaded only then and
-       survive a fabric reset. A synchronized core-ready flag lets the slave answer ERROR itself while the core is
-       in reset or sweeping.
-     - Run ``resets`` (each reset alone at every cycle of a crossing AHB transfer, and both together).
+       survive a fabric reset. The core's read data and error are loaded with the acknowledge, and a core reset
+       keeps a raised acknowledge with them until the request falls. A synchronized core-ready flag lets the slave
+       answer ERROR itself while the core is in reset or sweeping.
+     - Run ``resets`` (each reset alone at every cycle of a crossing AHB transfer, and both together; a core reset
+       at every core cycle of crossings to unmapped words, and of a transfer that reaches the core while it
+       sweeps).
    * - R5
      - A synchronizer on ``ahb_hresetn`` held the slave in reset for two edges after the synchronous release that
        AMBA requires, so a transfer in the first cycle after reset was dropped and answered OKAY.
