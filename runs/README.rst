@@ -188,3 +188,5 @@ Records:
   ``signoff/margins.txt`` and ``signoff/exit_evidence.txt`` are now from that build.
 - ``route/tap_trees_trial.rst``: the tap trees and the fabric tree routed, through the ECO to the sign-off verdict,
   and the spread that the taps' balance on the placement estimate left.
+- ``function/bridge_core_reset.rst``: the bridge's response under a core reset, its cause and fix, and the
+  ``resets`` cases that fail on release 1.2's RTL and pass on main.

@@ -31,7 +31,17 @@ FF with the wires. Against release 1.1 the release recovers 679 hold cells (2,60
 (56,174 against 58,248) and 2.0 mW (157.2 mW against 159.2 mW, 10.0 mW in the clock network against 12.0 mW), with
 setup +14.98 ps at SS and hold +10.59 ps at FF against +7.66 ps and +7.22 ps. Two of its targets are missed, the
 core clock's mean insertion and the hold cells (at most 2,000); section *Release 1.2 targets* gives each with its
-attempts, its best figure and what limits it. `signoff/pending` is empty.
+attempts, its best figure and what limits it. At 7405a80 `signoff/pending` was empty.
+
+**Main is not signed off.** Since release 1.2 the RTL has changed in one place, the AHB bridge under a core reset
+(commit 4322412). In release 1.2 a core reset that came while the acknowledge of a refused transfer was crossing
+back cleared the error level under the slave, so that a transfer to an unmapped word could end OKAY, and the core's
+second answer to the same request could change the level while the slave sampled it (interface specification,
+section Resets). Main keeps a raised acknowledge, with the read data and error beside it, through a core reset until
+the request falls. The testbench's `resets` run puts a core reset at every core cycle of such crossings; it fails
+on release 1.2's RTL and passes on main's, and the sign-off command's function checks (`--only
+lock,design,bench,coverage,mutants`) pass on main. No build of main from a clean clone has finished, so the layout
+that is signed off is still release 1.2's, with this fault (`signoff/pending`).
 
 **Release 1.1 is commit 965a2cf, signed off.** `make signoff NUM_CORES=12 SIGNOFF_ARGS="--record -j 8"` on a clean
 clone of that commit ended in `SIGNOFF PASS lumut_fh: 28 passed; not applicable: frozen, antenna, rebuilt, levels,
@@ -269,12 +279,16 @@ passed the sign-off command and was not released (`runs/signoff/release_1_2_buil
 targets are missed (section *Release 1.2 targets*), and in its build two own checks failed: the clock check, on the
 core clock's mean insertion, and review case R13, on a fault of the case's own script (below).
 
-Commits after 7405a80 work towards the next release. 64dc7aa corrects review case R13's script, which read the
+Commits after 7405a80 work towards the next release. 4322412 changes the RTL of the bridge's core side, so that a
+core reset keeps a raised acknowledge and the response beside it until the request falls (section *Main is not
+signed off* above), and 8a5bd07 adds the `resets` run's cases for it. The interface specification now also states
+the wait states of a crossing transfer, the order of the skip counts, the bits that the register table does not
+name, the sequence arithmetic and the races of configuration writes with the header check. 64dc7aa corrects review case R13's script, which read the
 constraints only before the SPEF: with it the case passes on the release 1.2 build's own database (run record
 "Release 1.2: sign-off from a clean clone", section Review case R13). 2214df0 makes the ECO and its last round read
 their constraints after their extraction: on a copy of the release 1.2 build's first route the last round then saw
 the port budgets as the sign-off command does and left 2,531 hold cells in place of 2,605 (same record, section
-After the release, and review case R41). No build from a clean clone has run with either.
+After the release, and review case R41). No build from a clean clone has finished with any of them.
 
 Closed:
 
@@ -302,6 +316,8 @@ Closed:
 
 Open:
 
+- The layout and sign-off of main: the RTL change of 4322412 needs a new build, `make signoff` from a clean clone,
+  and none has finished (`signoff/pending`).
 - The core clock's mean insertion: the specification's aim of 350 ps at SS is no limit of the sign-off command,
   and `make signoff-clock-tree` fails where it is missed. Release 1.1 read 443.0 ps, release 1.2 378.3 ps (spread
   61.5 ps and 46.8 ps, the aim of 50 ps met in release 1.2). What limits the mean and what was tried is in section
