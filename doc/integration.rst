@@ -17,7 +17,7 @@ chains, and stops with an error if any of them is missing or has a line that it 
    python3 scripts/integration_figures.py --report build/signoff/lumut_fh/report.json \
      --arrivals build/handoff/work --lef-log build/handoff/work/check_lef.log \
      --scan-chains build/flow/results/asap7/lumut_fh/banks20/scan_chains.tsv \
-     --run "the release 1.2 build" --output doc/integration_figures.rst
+     --run "the release 1.3 build" --output doc/integration_figures.rst
 
 The mean arrival is the sign-off command's figure ``clock_arrival_<clock>_func_<corner>_ns``, its mean clock arrival
 at the registers of that clock on the block's parasitics. The reference register is the register that the hand-off SDC counts each port
@@ -82,8 +82,8 @@ runs the checks described below.
      - ``handoff_files.txt``, every file above with its size and the command that wrote it
      - ``handoff-list``
 
-``make signoff`` builds every view from the routed block and runs their checks. On the release 1.2 build (run record
-``runs/signoff/release_1_2.rst``, signed off) every view was written and every hand-off check passed in 1,772 s: each
+``make signoff`` builds every view from the routed block and runs their checks. On the release 1.3 build (run record
+``runs/signoff/release_1_3.rst``, signed off) every view was written and every hand-off check passed in 2,732 s: each
 SDC file was read without a message, the port slacks of the block's own SDC and of the hand-off files agreed, the
 timing models agreed with the netlist and its SPEF within 5 ps, the abstract kept every reserved track open, and
 every damaged copy was rejected. Every SRAM timing figure in these views rests on the kit's typical-only macro
@@ -275,9 +275,9 @@ FF. The following are outside both, and the top level or the test program must a
        1,761.4 ps at FF, the latest behind a chain of about 30 repeaters to the event queue, and at the 708 clock
        gates' SE pins between 468.4 and 1,434.0 ps at SS. Setup and hold at those pins are not checked. Change
        ``scan_en`` with the clocks stopped, or at least 2.6 ns plus the flops' setup time ahead of the next edge at
-       SS; ``test_mode`` was not measured. The block has no at-speed launch-off-shift or capture. Release 1.2
-       carries a planned scan-enable tree instead, which reaches the flops' SE pins by 543.4 ps at SS (see
-       *Scan-enable tree* below); the rule is kept for it.
+       SS; ``test_mode`` was not measured. The block has no at-speed launch-off-shift or capture. Releases 1.2
+       and 1.3 carry a planned scan-enable tree instead, which reaches the flops' SE pins by 543.4 and 534.2 ps at
+       SS (see *Scan-enable tree* below); the rule is kept for it.
    * - Capture in test (``test_mode`` high, ``scan_en`` low)
      - Not a sign-off mode. Its paths are the functional ones, timed at full rate in the functional mode, except the
        core reset, which reaches the flops through the synchronizer bypass. ``core_rst_n`` is a timed input of the
@@ -311,9 +311,10 @@ globally again or reads the estimate that the stage wrote. The release 1.1 rows 
 tree's rows are from the run in run record "Scan-enable tree from the pin" (section Results), which ran the tree
 stage and the global route with 4 threads on the release 1.1 placement and was neither routed in detail nor signed
 off. The row of 1cb8262 is from the final database of the first release 1.2 build (run record "Release 1.2, first
-build from a clean clone", not released), which the sign-off command passed, and the last row from the release 1.2
+build from a clean clone", not released), which the sign-off command passed, and the release 1.2 row from the release 1.2
 build (run record "Release 1.2: sign-off from a clean clone"). Both trees hold the 498 BUFx12f that the tree stage
-of all release 1.2 changes counted on the release 1.1 placement.
+of all release 1.2 changes counted on the release 1.1 placement. The release 1.3 row is from the release 1.3 build
+(run record "Release 1.3: sign-off from a clean clone"), whose own placement gave its tree 535 BUFx12f.
 
 =================================================  =====  ==========  ====================  ====================
 Build, database and parasitics                     Cells  Area (um2)  Flop SE pins (ps)     Gate SE pins (ps)
@@ -327,13 +328,14 @@ Tree, global route, probe's global route           492    129.30      351.9 to 7
 Tree, global route, the stage's own estimate       492    129.30      370.1 to 678.1        372.7 to 645.7
 Tree, final of 1cb8262, hand-off SPEF              498    130.70      309.3 to 535.3        319.9 to 502.8
 Release 1.2, final, hand-off SPEF                  498    130.70      315.9 to 543.4        326.6 to 511.3
+Release 1.3, final, hand-off SPEF                  535    140.41      280.4 to 534.2        288.6 to 515.6
 =================================================  =====  ==========  ====================  ====================
 
 The tree stage builds only BUFx12f cells. The repair at the global route added one BUFx24 to the tree, on a level
 net whose buffer the legalizer had moved off an SRAM macro. The worst SE pin slew was 134.2 ps at SS on the probe's
 global route, against the 320 ps limit, and 123.7 ps on the final database of 1cb8262 and 123.6 ps on release
-1.2's, whose tree reaches the flops' SE pins between 206.6 and 384.4 ps at FF. The rule in the table above is
-written for release 1.1 and holds for release 1.2's tree as well; a tighter rule for release 1.2 has not been
+1.2's, whose tree reaches the flops' SE pins between 206.6 and 384.4 ps at FF. Release 1.3's worst SE pin slew was 124.9 ps at SS. The rule in the table above is
+written for release 1.1 and holds for the trees of releases 1.2 and 1.3 as well; a tighter rule has not been
 written.
 
 Spare cells
@@ -478,4 +480,7 @@ release 1.2 build (``runs/signoff/release_1_2.rst``), with the case's script of 
 constraints again once the SPEF is in, the wires take setup at SS to +7.57 ps with the clock nets' coupling left
 out and hold at FF to +8.05 ps with it doubled, against +13.03 and +10.59 ps without them. The script of the
 release commit itself read the constraints only before the SPEF and failed the case on a wrong reference register
-(hold -3.20 ps at FF without the wires); the record gives both runs.
+(hold -3.20 ps at FF without the wires); the record gives both runs. On the release 1.3 build
+(``runs/signoff/release_1_3.rst``) the case passed within ``make signoff``: with the wires, setup +9.06 ps at SS
+with the clock nets' coupling left out and hold +9.00 ps at FF with it doubled, against +10.79 and +9.76 ps
+without them.

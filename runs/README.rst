@@ -90,6 +90,9 @@ tree use ideal clocks, so hold is not yet repaired or judged there. Area is the 
   signoff/release_1_2      clean clone of 7405a80 to    +14.98    0        +23.6 SS, +10.59 FF, 0         0      8,550
   (release 1.2)            GDS, ECO with the tap                          2,605 buffers
                            balance, SIGNOFF PASS
+  signoff/release_1_3      clean clone of 437a2a9 to    +10.41    0        +20.9 SS, +9.80 FF,  0         0      8,583
+  (release 1.3)            GDS, ECO with the tap                          2,434 buffers
+                           balance, SIGNOFF PASS
   =======================  ==========================  ========  =======  ===================  ========  =====  ==========
 
 Records:
@@ -184,7 +187,9 @@ Records:
   the route, and the ECO's tap balance on the routed wires, alone and in a whole ECO on the first release 1.2 build.
 - ``signoff/release_1_2.rst``: the release 1.2 build from a clean clone of 7405a80, signed off, with its routed
   picture ``signoff/release_1_2_routed.png``; review case R13 failed there on its script's reading of the
-  constraints before the wires, and passed on the same database with the script corrected; ``signoff.csv``,
+  constraints before the wires, and passed on the same database with the script corrected.
+- ``signoff/release_1_3.rst``: the release 1.3 build from a clean clone of 437a2a9, with the bridge mended under a
+  core reset, signed off, with its routed picture ``signoff/release_1_3_routed.png``; ``signoff.csv``,
   ``signoff/margins.txt`` and ``signoff/exit_evidence.txt`` are now from that build.
 - ``route/tap_trees_trial.rst``: the tap trees and the fabric tree routed, through the ECO to the sign-off verdict,
   and the spread that the taps' balance on the placement estimate left.

@@ -61,8 +61,9 @@ new cases, gave the same figures.
 Not run or not covered
 ----------------------
 
-- No layout of 4322412 has finished, so the gate-level runs of the sign-off command have not run the new cases, and
-  main is not signed off.
+- The new cases ran on the synthesized and final netlists only in the sign-off command's gate-level runs of the
+  release 1.3 build (``runs/signoff/release_1_3.rst``), where the ``resets`` run passed on both from four start
+  states each; no other netlist run was made.
 - For second-reset offsets up to about 4 the two resets merge into one long reset, which the ports cannot tell from
   a reset during the sweep.
 - That the core saw the second part's transfer while sweeping rests on the timing of the undisturbed case, since the

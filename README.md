@@ -7,15 +7,33 @@ change to the table leaves as a 192-bit event on a valid/ready link to the price
 counters and the 4,096-instrument subscription table sit behind a 32-bit AHB-Lite slave. The block is hardened flat
 in ASAP7 at a core clock of 1.171875 GHz, with 22 SRAM macros (20 order-table banks and two subscription macros).
 
-<img src="runs/signoff/release_1_2_routed.png" alt="Routed slice, 20 banks" width="360">
+<img src="runs/signoff/release_1_3_routed.png" alt="Routed slice, 20 banks" width="360">
 
-The picture is the routed block of the release 1.2 build (`runs/signoff/release_1_2.rst`), drawn by the script of
+The picture is the routed block of the release 1.3 build (`runs/signoff/release_1_3.rst`), drawn by the script of
 `make routed-picture` from its final database. The standard cells are coloured by unit in 3 um tiles, and
 the lines are the routed wires of bits 0 and 128 of the return bus (bank outputs through the return tree to the
 match register) and of the write bus (write register and channel copies to the bank inputs). The front end and the
 message queue sit against the west pins beside the subscription macros, each channel holds the select gates,
 reductions and write copies of its banks, the spine holds the lookup and update logic, and the event queue lines
-the east edge. Release 1.1's picture is `runs/signoff/lumut_fh_routed.png`.
+the east edge. The pictures of releases 1.2 and 1.1 are `runs/signoff/release_1_2_routed.png` and
+`runs/signoff/lumut_fh_routed.png`.
+
+**Release 1.3 is commit 437a2a9, signed off.** `make signoff NUM_CORES=12 SIGNOFF_ARGS="--record -j 8"` on a clean
+clone of that commit, with an empty `build/` and the three locked items compared, ended in `SIGNOFF PASS lumut_fh: 28 passed; not applicable: frozen, antenna, rebuilt, levels,
+faults, record`
+(`runs/signoff/release_1_3.rst`). The build took 356 minutes on 12 threads of a machine about 1.4 times slower
+than release 1.2's. Eleven of the project's twelve own checks passed; `make signoff-clock-tree` failed on the core
+clock's mean insertion, 407.6 ps at SS against the aim of 350 ps (spread 37.0 ps, aim 50 ps met). Release 1.3 mends a fault of release 1.2's bridge under a core reset (commit 4322412): a
+core reset that came while the acknowledge of a refused transfer was crossing back cleared the error level under
+the AHB slave, so that a transfer to an unmapped word could end OKAY, and the core's second answer to the same
+request could change the level while the slave sampled it (interface specification, sections Registers and
+Resets). A core reset now keeps a raised acknowledge, with the read data and error beside it, until the request
+falls. The testbench's `resets` run puts a core reset at every core cycle of such crossings; it fails on release
+1.2's RTL, and in this build it passed on the RTL and on the synthesized and final netlists (`runs/function/bridge_core_reset.rst`). The build also carries the ECO stage whose last round reads the port budgets on its own
+extracted wires (commit 2214df0) and review case R13's corrected script (64dc7aa). Against release 1.2: setup +10.41 ps at SS and hold +9.80 ps
+at FF (+14.98 ps and +10.59 ps), 2,434 hold cells (2,605), 56,038 placed cells (56,174), 157.6 mW on the workload
+(157.2 mW), and a core clock mean of 407.6 ps (378.3 ps). `signoff run --release` was not run on this build.
+At 437a2a9 `signoff/pending` held one row, the missing layout that this build supplies; it is empty since.
 
 **Release 1.2 is commit 7405a80, signed off.** `make signoff NUM_CORES=12 SIGNOFF_ARGS="--record -j 8"` on a clean
 clone of that commit, with an empty `build/` and the three locked items compared, ended in `SIGNOFF PASS lumut_fh:
@@ -31,17 +49,7 @@ FF with the wires. Against release 1.1 the release recovers 679 hold cells (2,60
 (56,174 against 58,248) and 2.0 mW (157.2 mW against 159.2 mW, 10.0 mW in the clock network against 12.0 mW), with
 setup +14.98 ps at SS and hold +10.59 ps at FF against +7.66 ps and +7.22 ps. Two of its targets are missed, the
 core clock's mean insertion and the hold cells (at most 2,000); section *Release 1.2 targets* gives each with its
-attempts, its best figure and what limits it. At 7405a80 `signoff/pending` was empty.
-
-**Main is not signed off.** Since release 1.2 the RTL has changed in one place, the AHB bridge under a core reset
-(commit 4322412). In release 1.2 a core reset that came while the acknowledge of a refused transfer was crossing
-back cleared the error level under the slave, so that a transfer to an unmapped word could end OKAY, and the core's
-second answer to the same request could change the level while the slave sampled it (interface specification,
-section Resets). Main keeps a raised acknowledge, with the read data and error beside it, through a core reset until
-the request falls. The testbench's `resets` run puts a core reset at every core cycle of such crossings; it fails
-on release 1.2's RTL and passes on main's, and the sign-off command's function checks (`--only
-lock,design,bench,coverage,mutants`) pass on main. No build of main from a clean clone has finished, so the layout
-that is signed off is still release 1.2's, with this fault (`signoff/pending`).
+attempts, its best figure and what limits it. At 7405a80 `signoff/pending` was empty. Release 1.2 carries the bridge fault that release 1.3 mends.
 
 **Release 1.1 is commit 965a2cf, signed off.** `make signoff NUM_CORES=12 SIGNOFF_ARGS="--record -j 8"` on a clean
 clone of that commit ended in `SIGNOFF PASS lumut_fh: 28 passed; not applicable: frozen, antenna, rebuilt, levels,
@@ -52,37 +60,37 @@ f60d81f, `runs/signoff/release_run.rst`) ended in SIGNOFF FAIL.
 
 ## Targets and results
 
-Every figure is from the release build that a column names, unless a row says otherwise: release 1.1's
-(`runs/signoff/release_1_1.rst`, a clean clone of 965a2cf) and release 1.2's (`runs/signoff/release_1_2.rst`, a
-clean clone of 7405a80, whose figures `runs/signoff.csv` and `runs/signoff/margins.txt` now hold). The sign-off run
-of each gave SIGNOFF PASS, 28 checks passed.
+Every figure is from the release build that a column names, unless a row says otherwise: release 1.2's
+(`runs/signoff/release_1_2.rst`, a clean clone of 7405a80) and release 1.3's (`runs/signoff/release_1_3.rst`, a
+clean clone of 437a2a9, whose figures `runs/signoff.csv` and `runs/signoff/margins.txt` now hold). The sign-off run
+of each gave SIGNOFF PASS, 28 checks passed. Release 1.1's figures are in its record, `runs/signoff/release_1_1.rst`.
 
-| Target | Specification | Release 1.1 (965a2cf) | Release 1.2 (7405a80) | Source |
+| Target | Specification | Release 1.2 (7405a80) | Release 1.3 (437a2a9) | Source |
 |---|---|---|---|---|
-| Core clock, every mode and corner | 853.333 ps, no negative slack | setup +7.66 ps SS, +102.8 ps TT, +142.7 ps FF (func), +93.5 ps SS (shift); hold +12.2 ps SS, +15.2 ps TT, +7.22 ps FF (func and shift) | setup +14.98 ps SS, +108.3 ps TT, +152.3 ps FF (func), +78.4 ps SS (shift); hold +23.6 ps SS, +18.7 ps TT, +10.59 ps FF (func and shift) | signoff `slack` |
+| Core clock, every mode and corner | 853.333 ps, no negative slack | setup +14.98 ps SS, +108.3 ps TT, +152.3 ps FF (func), +78.4 ps SS (shift); hold +23.6 ps SS, +18.7 ps TT, +10.59 ps FF (func and shift) | setup +10.41 ps SS, +105.3 ps TT, +150.3 ps FF (func), +119.4 ps SS (shift); hold +20.9 ps SS, +17.6 ps TT, +9.80 ps FF (func and shift) | signoff `slack` |
 | Port budgets | as in the specification | met (45 of 45 slack items) | met (45 of 45 slack items) | signoff `slack` |
-| Lookup latency to the farthest bank | at most 7 cycles | 5 cycles at bank 0 (the farthest from the die centre) in RTL and on the final netlist; 6 for the insert of a replace | 5 cycles at bank 0 in RTL and on the final netlist; 6 for the insert of a replace | signoff `bench` and `gatesim` (`runs/signoff/exit_evidence.txt`) |
-| Sustained 100 Gb/s feed of minimum-length A, E, D | no backpressure, events match the model | 102.03 Gb/s, 0 backpressure cycles; the workload run passes on the synthesized and final netlists from four start states | 102.03 Gb/s, 0 backpressure cycles, on both netlists from four start states | signoff `bench`, `gatesim` |
-| Every bench run on RTL and netlists | BENCH PASS | 16 of 16 on RTL, 24 of 24 on the synthesized and final netlists | 16 of 16 on RTL, 24 of 24 on the netlists | signoff `bench`, `gatesim` |
-| Mutants | 85% of 30, 70% of 20 in control logic | 96.7% (one more proved equivalent by the command), 95% (survivors 31 and 109 listed, both proved equivalent by `make formal-survivors`) | 96.7%, 95% (the same survivors 31 and 109) | signoff `mutants` |
-| RTL coverage | 90% of lines and branches | 97.89% of lines, 96.87% of branches, no exclusion | 97.89% of lines, 96.87% of branches, no exclusion | signoff `coverage` |
+| Lookup latency to the farthest bank | at most 7 cycles | 5 cycles at bank 0 in RTL and on the final netlist; 6 for the insert of a replace | 5 cycles at bank 0 in RTL and on the final netlist; 6 for the insert of a replace | signoff `bench` and `gatesim` (`runs/signoff/exit_evidence.txt`) |
+| Sustained 100 Gb/s feed of minimum-length A, E, D | no backpressure, events match the model | 102.03 Gb/s, 0 backpressure cycles, on both netlists from four start states | 102.03 Gb/s, 0 backpressure cycles, on both netlists from four start states | signoff `bench`, `gatesim` |
+| Every bench run on RTL and netlists | BENCH PASS | 16 of 16 on RTL, 24 of 24 on the netlists | 16 of 16 on RTL, 24 of 24 on the netlists, the `resets` run's core-reset crossings among them | signoff `bench`, `gatesim` |
+| Mutants | 85% of 30, 70% of 20 in control logic | 96.7%, 95% (the same survivors 31 and 109) | 96.7%, 95% (the same survivors 31 and 109) | signoff `mutants` |
+| RTL coverage | 90% of lines and branches | 97.89% of lines, 96.87% of branches, no exclusion | 97.89% of lines, 96.88% of branches, no exclusion | signoff `coverage` |
 | Equivalence, structure, crossings | pass | pass | pass | signoff `equiv`, `structure`, `crossings` |
-| Final netlist against the RTL | pass | pass: 228 of 228 outputs, 10,012 of 10,015 register next states proved, 3 compare points on 20,000 random cycles | pass: 228 of 228 outputs, 10,009 of 10,012 register next states proved, 3 compare points on 20,000 random cycles | signoff `rtl` |
-| Scan chains | 15 core and 1 fabric chain, every flop | 16 chains (655 or 656 flops in each core chain, 132 in the fabric chain), flushed clean on the final netlist | 16 chains (655 or 656 flops, 132 in the fabric chain), flushed clean on the final netlist | `make signoff-scan` |
-| Cells | at most 1.5 x 100,000 | 45,235 after synthesis (42,716 without buffers and ties), 58,248 placed | 45,235 after synthesis (42,716 without buffers and ties), 56,174 placed | signoff `size` |
+| Final netlist against the RTL | pass | pass: 228 of 228 outputs, 10,009 of 10,012 register next states proved, 3 compare points on 20,000 random cycles | pass: 228 of 228 outputs, 10,012 of 10,015 register next states proved, 3 compare points on 20,000 random cycles | signoff `rtl` |
+| Scan chains | 15 core and 1 fabric chain, every flop | 16 chains (655 or 656 flops, 132 in the fabric chain), flushed clean on the final netlist | 16 chains (655 or 656 flops, 132 in the fabric chain), flushed clean on the final netlist | `make signoff-scan` |
+| Cells | at most 1.5 x 100,000 | 45,235 after synthesis (42,716 without buffers and ties), 56,174 placed | 45,287 after synthesis (42,742 without buffers and ties), 56,038 placed | signoff `size` |
 | Outline | die at most 143,505 um2 | 393.120 x 365.040 um, 143,505 um2 | 393.120 x 365.040 um, 143,505 um2 | signoff `goals` |
-| SLVT share | at most 32% of cells | 11.1% | 11.3% | `make signoff-final` |
-| Clock tree, core_clk | mean insertion at most 350 ps, spread at most 50 ps over the balanced leaves (SS) | missed: 443.0 ps, 61.5 ps on the routed extraction (443.5 ps and 124.7 ps over every register, the delayed leaves included) | mean missed, spread met: 378.3 ps, 46.8 ps (380.1 ps and 109.8 ps over every register) | `make signoff-clock-tree` (`runs/route/clock_insertion.rst`) |
-| Port-register skew | 5% of the period, 42.7 ps | 27.0 ps at SS, 14.9 ps at TT, 15.6 ps at FF | 26.7 ps at SS, 17.1 ps at TT, 16.2 ps at FF | signoff `clocks` |
-| Clock-pin slew | 60 ps | 53.7 ps at TT | 54.0 ps at TT | signoff `clocks` |
-| Slew and capacitance | 320 ps, Liberty | met: 297.6 ps at SS at the most, 15.8 fF | met: 282.6 ps at SS at the most, 15.0 fF | signoff `electrical` |
-| Hold buffers | fewer than 3,500 (specification, section Hold) | 3,284 (2,362 after the tree, 908 in the ECO, 14 in its last round) | 2,605 (1,613 after the tree, 895 in the ECO, 97 in its last round) | stage logs, `make signoff-final` |
-| Static IR drop | at most 3% per rail | 2.53% VDD, 1.62% VSS | 2.57% VDD, 1.88% VSS | signoff `ir` |
-| Power on the workload | reported | 159.2 mW at SS | 157.2 mW at SS (10.0 mW in the clock network) | signoff `power` |
+| SLVT share | at most 32% of cells | 11.3% | 11.2% | `make signoff-final` |
+| Clock tree, core_clk | mean insertion at most 350 ps, spread at most 50 ps over the balanced leaves (SS) | mean missed, spread met: 378.3 ps, 46.8 ps (380.1 ps and 109.8 ps over every register) | mean missed, spread met: 407.6 ps, 37.0 ps (409.6 ps and 123.3 ps over every register) | `make signoff-clock-tree` (`runs/route/clock_insertion.rst`) |
+| Port-register skew | 5% of the period, 42.7 ps | 26.7 ps at SS, 17.1 ps at TT, 16.2 ps at FF | 28.0 ps at SS, 17.2 ps at TT, 11.6 ps at FF | signoff `clocks` |
+| Clock-pin slew | 60 ps | 54.0 ps at TT | 56.1 ps at TT | signoff `clocks` |
+| Slew and capacitance | 320 ps, Liberty | met: 282.6 ps at SS at the most, 15.0 fF | met: 283.8 ps at SS at the most, 15.1 fF | signoff `electrical` |
+| Hold buffers | fewer than 3,500 (specification, section Hold) | 2,605 (1,613 after the tree, 895 in the ECO, 97 in its last round) | 2,434 (1,504 after the tree, 925 in the ECO, 5 in its last round) | stage logs, `make signoff-final` |
+| Static IR drop | at most 3% per rail | 2.57% VDD, 1.88% VSS | 2.81% VDD, 2.78% VSS | signoff `ir` |
+| Power on the workload | reported | 157.2 mW at SS (10.0 mW in the clock network) | 157.6 mW at SS (10.3 mW in the clock network) | signoff `power` |
 | Reserved M7 tracks | every third track empty | no signal wire on M7 at all | no signal wire on M7 at all | `make signoff-reserved` |
-| Paths from input ports to clock-gate enables | none | none (708 enable pins) | none (708 enable pins) | `make signoff-gate-enables` |
-| Review case R13 | no negative slack with the top level's wires | met: setup +6.13 ps at SS, hold +7.12 ps at FF with the wires | failed as run at 7405a80, on a fault of the case's script (hold -3.20 ps at FF without the wires, where sign-off read +10.59 ps); with the script of 64dc7aa on the same database, met: setup +7.57 ps at SS, hold +8.05 ps at FF with the wires | `make signoff-coupling` |
-| Routed wire length | reported | 1,185,796 um; M5 336,436 um, M6 159,393 um, M7 0 um | 1,185,097 um; M5 332,881 um, M6 156,879 um, M7 0 um | signoff `routing`, `runs/signoff/margins.txt` |
+| Paths from input ports to clock-gate enables | none | none (708 enable pins) | none (827 enable pins) | `make signoff-gate-enables` |
+| Review case R13 | no negative slack with the top level's wires | failed as run at 7405a80, on a fault of the case's script (hold -3.20 ps at FF without the wires, where sign-off read +10.59 ps); with the script of 64dc7aa on the same database, met: setup +7.57 ps at SS, hold +8.05 ps at FF with the wires | met: setup +9.06 ps at SS, hold +9.00 ps at FF with the wires | `make signoff-coupling` |
+| Routed wire length | reported | 1,185,097 um; M5 332,881 um, M6 156,879 um, M7 0 um | 1,187,257 um; M5 324,295 um, M6 157,198 um, M7 0 um | signoff `routing`, `runs/signoff/margins.txt` |
 | DRC, LVS, routing rules | clean, no class beyond a stock block's | no judged DRC marker from 258 rules, no routing rule violation, no open or short, no shape missing from the GDS | no judged DRC marker from 258 rules, no routing rule violation, no open or short, no shape missing from the GDS | signoff `drc`, `lvs`, `routing` |
 
 ## Release 1.2 targets
@@ -263,9 +271,9 @@ select gates next to its read pins (`flow/select_gates.tcl`) and adds the spare 
 
 ## Status
 
-Release 1.2 is commit 7405a80, with the verdict SIGNOFF PASS from `make signoff` on a clean clone of that commit
-with the three locked items compared (`runs/signoff/release_1_2.rst`), and it is the signed-off release. Release 1.1
-is commit 965a2cf (`runs/signoff/release_1_1.rst`), release 1.0 commit f60d81f, which ended in SIGNOFF FAIL
+Release 1.3 is commit 437a2a9, with the verdict SIGNOFF PASS from `make signoff` on a clean clone of that commit
+with the three locked items compared (`runs/signoff/release_1_3.rst`), and it is the signed-off release. Release 1.2
+is commit 7405a80 (`runs/signoff/release_1_2.rst`), release 1.1 commit 965a2cf (`runs/signoff/release_1_1.rst`), release 1.0 commit f60d81f, which ended in SIGNOFF FAIL
 (`runs/signoff/release_run.rst`).
 
 Release 1.2 keeps the function and the limits of release 1.1 and recovers power and area in the clock tree and the
@@ -279,16 +287,16 @@ passed the sign-off command and was not released (`runs/signoff/release_1_2_buil
 targets are missed (section *Release 1.2 targets*), and in its build two own checks failed: the clock check, on the
 core clock's mean insertion, and review case R13, on a fault of the case's own script (below).
 
-Commits after 7405a80 work towards the next release. 4322412 changes the RTL of the bridge's core side, so that a
-core reset keeps a raised acknowledge and the response beside it until the request falls (section *Main is not
-signed off* above), and 8a5bd07 adds the `resets` run's cases for it. The interface specification now also states
-the wait states of a crossing transfer, the order of the skip counts, the bits that the register table does not
-name, the sequence arithmetic and the races of configuration writes with the header check. 64dc7aa corrects review case R13's script, which read the
-constraints only before the SPEF: with it the case passes on the release 1.2 build's own database (run record
-"Release 1.2: sign-off from a clean clone", section Review case R13). 2214df0 makes the ECO and its last round read
-their constraints after their extraction: on a copy of the release 1.2 build's first route the last round then saw
-the port budgets as the sign-off command does and left 2,531 hold cells in place of 2,605 (same record, section
-After the release, and review case R41). No build from a clean clone has finished with any of them.
+Release 1.3 keeps release 1.2's limits and flow. It mends the bridge under a core reset: 4322412 changes the RTL of
+the bridge's core side, so that a core reset keeps a raised acknowledge and the response beside it until the request
+falls, and 8a5bd07 adds the `resets` run's cases for it (`runs/function/bridge_core_reset.rst`). It carries 64dc7aa,
+which corrects review case R13's script, which read the constraints only before the SPEF (run record "Release 1.2:
+sign-off from a clean clone", section Review case R13), and 2214df0, which makes the ECO and its last round read
+their constraints after their extraction (same record, section After the release, and review case R41): in the
+release 1.3 build the last round mended 5 endpoints. The interface specification now also states the wait states of
+a crossing transfer, the order of the skip counts, the bits that the register table does not name, the sequence
+arithmetic and the races of configuration writes with the header check. In the release 1.3 build one own check
+failed, the clock check, on the core clock's mean insertion (407.6 ps at SS).
 
 Closed:
 
@@ -296,46 +304,48 @@ Closed:
   messages and of the update pipeline.
 - The RTL at 20 banks, frozen at 0e3791c and changed since for reasons from reports and failing tests (the event
   queue as a ring, 1af26fe and 1e9d66f; the ingress register on the free clock, f89f9fb; the return tree along the
-  floorplan and the write copies, 2332978; the copies' registered channel decode, afd8557), with the reference
+  floorplan and the write copies, 2332978; the copies' registered channel decode, afd8557; the bridge under a core reset, 4322412), with the reference
   model, the generated cases and the testbench.
 - The flow from a clean checkout to GDS, the ECO stage with its last round on its own routed wires, the hand-off
   views and `make signoff`, which runs the sign-off command and the project's own checks, goes on after a failing
   check and ends with the verdict.
-- Every check of the sign-off command in the release 1.2 build, as in release 1.1's: slack at every mode and corner
-  (setup +14.98 ps at SS, hold +10.59 ps at FF), electrical, clocks, rtl, the 24 gate-level runs, equiv, structure,
+- Every check of the sign-off command in the release 1.3 build, as in the builds of releases 1.1 and 1.2: slack at
+  every mode and corner (setup +10.41 ps at SS, hold +9.80 ps at FF), electrical, clocks, rtl, the 24 gate-level runs, equiv, structure,
   crossings, routing, drc, lvs, ir, power, mutants, coverage, bench and the lock of three items.
-- The project's own checks in the same build, but for the two above: no input port reaching a clock-gate enable
+- The project's own checks in the same build, but for the clock check: review case R13, no input port reaching a clock-gate enable
   (review case R15), no signal on M7, the scan flush of the final netlist, the floorplan, SLVT share, the four-state
   reset check, the exit evidence, the margins, and the hand-off views with their checks.
 - Hold after the ECO's route (review case R33): the ECO's hold estimate is optimistic by 9 to 19 ps against its
   routed result, and its last round mends the endpoints left under 9 ps at FF on its extracted wires
   (`runs/route/eco_mend.rst`); release 1.1 used 5 ps.
-- The scan-enable net's tree: release 1.2 carries the planned tree (run record "Scan-enable tree from the pin"), 498
+- The scan-enable net's tree: releases 1.2 and 1.3 carry the planned tree (535 BUFx12f in release 1.3) (run record "Scan-enable tree from the pin"), 498
   BUFx12f that reach the flops' SE pins between 315.9 and 543.4 ps at SS on the hand-off SPEF, in place of release
   1.1's chain of about 30 repeaters (up to 2,525 ps).
 
 Open:
 
-- The layout and sign-off of main: the RTL change of 4322412 needs a new build, `make signoff` from a clean clone,
-  and none has finished (`signoff/pending`).
 - The core clock's mean insertion: the specification's aim of 350 ps at SS is no limit of the sign-off command,
-  and `make signoff-clock-tree` fails where it is missed. Release 1.1 read 443.0 ps, release 1.2 378.3 ps (spread
-  61.5 ps and 46.8 ps, the aim of 50 ps met in release 1.2). What limits the mean and what was tried is in section
+  and `make signoff-clock-tree` fails where it is missed. Release 1.1 read 443.0 ps, release 1.2 378.3 ps and release 1.3
+  407.6 ps (spread 61.5 ps, 46.8 ps and 37.0 ps, the aim of 50 ps met since release 1.2). In release 1.3 the tap
+  balance took out 17 chain buffers, against 60 in release 1.2, since most taps already stood within one buffer of
+  the two taps that have none; why this placement's taps came out so is not read. What limits the mean and what was tried is in section
   *Release 1.2 targets*; a clock pin nearer the sinks' centre, a hand-off change, was not tried.
-- Hold cells: 2,605 in release 1.2 against the target of 2,000 (section *Release 1.2 targets*).
+- Hold cells: 2,605 in release 1.2 and 2,434 in release 1.3 against the target of 2,000 (section *Release 1.2
+  targets*).
 - The ECO's hold estimate is corrected after its route rather than at its cause, the Steiner estimates of the nets
-  that its repair makes (specification, section ECO). The last round's route of 35 nets took 27 minutes on 12
-  threads.
+  that its repair makes (specification, section ECO). The last round's route of 9 nets took 42 minutes on 12
+  threads in the release 1.3 build, since the router's first passes run over the whole block.
 - The tree builder dropped a clock-gate clone from a tap's macro net on one placement and stopped in its sink
   clustering on another (review cases R29 and R31). Since release 1.1 the flow builds both clock trees itself and
   the tree builder no longer runs; the tree stage still checks every clock pin after each step and runs the sign-off
   command's early checks on its database (`runs/route/clock_pins.rst`).
 - The first detailed route's tail: its last violations lie where the clock trunk's west column, stacked clock pads
   and the return tree's channel 0 crowd M3 (`runs/route/route_tail.rst`). Padding the pads was tried on a cut copy
-  and not adopted. The first route took 50.5 minutes in the release 1.2 build.
+  and not adopted. The first route took 50.5 minutes in the release 1.2 build and 72.6 minutes in the release 1.3 build, on a
+  slower machine.
 - The scan-enable net's transitions: both modes hold `scan_en` constant, so its transitions are timed in neither.
-  The integration notes give the test program's rule, written for release 1.1's chain; with release 1.2's tree a
-  change arrives by 543.4 ps at SS, and a tighter rule has not been written.
+  The integration notes give the test program's rule, written for release 1.1's chain; with the trees of releases 1.2 and 1.3 a
+  change arrives by 543.4 and 534.2 ps at SS, and a tighter rule has not been written.
 - Survivors of the mutant draw. Survivor 30 (a lost reset of the ingress's header-truncation pulse), which the
   release build's draw numbers 31, is proved equivalent under the reset rule by `make formal-survivor30`, and the
   sign-off command still lists it because its own proof does not decide it. The ingress change of f89f9fb moved the draw, which now also leaves survivor 109
