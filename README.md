@@ -33,7 +33,7 @@ falls. The testbench's `resets` run puts a core reset at every core cycle of suc
 extracted wires (commit 2214df0) and review case R13's corrected script (64dc7aa). Against release 1.2: setup +10.41 ps at SS and hold +9.80 ps
 at FF (+14.98 ps and +10.59 ps), 2,434 hold cells (2,605), 56,038 placed cells (56,174), 157.6 mW on the workload
 (157.2 mW), and a core clock mean of 407.6 ps (378.3 ps). `signoff run --release` was not run on this build.
-At 437a2a9 `signoff/pending` held one row, the missing layout that this build supplies; it is empty since.
+At 437a2a9 `signoff/pending` held one row, the missing layout that this build supplies; it now holds one row, the clock check's miss on the core clock's mean.
 
 **Release 1.2 is commit 7405a80, signed off.** `make signoff NUM_CORES=12 SIGNOFF_ARGS="--record -j 8"` on a clean
 clone of that commit, with an empty `build/` and the three locked items compared, ended in `SIGNOFF PASS lumut_fh:
