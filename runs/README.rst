@@ -93,6 +93,10 @@ tree use ideal clocks, so hold is not yet repaired or judged there. Area is the 
   signoff/release_1_3      clean clone of 437a2a9 to    +10.41    0        +20.9 SS, +9.80 FF,  0         0      8,583
   (release 1.3)            GDS, ECO with the tap                          2,434 buffers
                            balance, SIGNOFF PASS
+  route/tap_balance_       clone of cb30f9a on the      -1.06     -1.06    +19.2 SS, +6.0 FF,   0         0      n/a
+  lower_mean               release 1.3 first route:                       2,407 buffers
+                           ECO, sign-off: SIGNOFF FAIL
+                           (slack), reverted
   =======================  ==========================  ========  =======  ===================  ========  =====  ==========
 
 Records:
@@ -191,6 +195,8 @@ Records:
 - ``signoff/release_1_3.rst``: the release 1.3 build from a clean clone of 437a2a9, with the bridge mended under a
   core reset, signed off, with its routed picture ``signoff/release_1_3_routed.png``; ``signoff.csv``,
   ``signoff/margins.txt`` and ``signoff/exit_evidence.txt`` are now from that build.
+- ``route/tap_balance_lower_mean.rst``: why release 1.3's core clock stood at 407.6 ps, and a build of the tap
+  balance at the lowest mean within a 45 ps window, which failed on spread, setup and review case R13.
 - ``route/tap_trees_trial.rst``: the tap trees and the fabric tree routed, through the ECO to the sign-off verdict,
   and the spread that the taps' balance on the placement estimate left.
 - ``function/bridge_core_reset.rst``: the bridge's response under a core reset, its cause and fix, and the

@@ -133,6 +133,10 @@ mean follows the longest trunk. Attempts:
    "Release 1.2, first build from a clean clone").
 3. The taps balanced again on the routed wires in the ECO stage, by removing whole chain buffers from the late taps:
    411.7 ps to 378.3 ps, and the spread 68.6 ps to 46.8 ps (run record "Tap balance on the routed wires").
+4. After release 1.3 (407.6 ps): the balance at the lowest mean whose window spans at most 45 ps, with chain
+   buffers that feed SRAM branches free to come out, in a build of cb30f9a on release 1.3's first route: 362.8 ps
+   but a spread of 57.4 ps, setup -1.06 ps at SS and review case R13 failed; reverted (run record "Tap balance at a
+   lower mean: trial build of cb30f9a").
 
 Not tried: a clock pin nearer the sinks' centre (x = 205 um in place of 230 um would bring the west and east columns
 to about the same distance, 326 and 330 um against 356 um). It moves a pin and needs a new floorplan and pin order.
@@ -328,8 +332,12 @@ Open:
   and `make signoff-clock-tree` fails where it is missed. Release 1.1 read 443.0 ps, release 1.2 378.3 ps and release 1.3
   407.6 ps (spread 61.5 ps, 46.8 ps and 37.0 ps, the aim of 50 ps met since release 1.2). In release 1.3 the tap
   balance took out 17 chain buffers, against 60 in release 1.2, since most taps already stood within one buffer of
-  the two taps that have none; why this placement's taps came out so is not read. What limits the mean and what was tried is in section
-  *Release 1.2 targets*; a clock pin nearer the sinks' centre, a hand-off change, was not tried.
+  the two taps that have none. The cause is the balance's choice of the narrowest window, which on this placement
+  lies at the latest taps; a balance at the lowest mean within a 45 ps window, tried in a build of cb30f9a and
+  reverted, read 362.8 ps but a spread of 57.4 ps, setup -1.06 ps at SS and review case R13 failed, since the taps
+  whose whole chain came out arrived 16 to 20 ps later than predicted (`runs/route/tap_balance_lower_mean.rst`).
+  The miss stands in `signoff/pending`. What limits the mean and what was tried is in section *Release 1.2
+  targets*; a clock pin nearer the sinks' centre, a hand-off change, was not tried.
 - Hold cells: 2,605 in release 1.2 and 2,434 in release 1.3 against the target of 2,000 (section *Release 1.2
   targets*).
 - The ECO's hold estimate is corrected after its route rather than at its cause, the Steiner estimates of the nets
