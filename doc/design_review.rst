@@ -440,9 +440,8 @@ in the same form.
        had read 46.3 ps.
      - medium
      - The ECO stage reads each tap's balanced registers and each chain buffer's delay on the extraction of the
-       first route, and takes out of the late taps' chains whole buffers, ahead of its port-register pads and
-       repairs (``flow/tap_balance.tcl``). Since 9f37d6e it takes the counts with the lowest mean whose window
-       spans at most 45 ps and keeps each chain's top buffer; before, it took the narrowest window. A clock wire
+       first route, and takes out of the late taps' chains the whole buffers that bring all taps into the
+       narrowest window, ahead of its port-register pads and repairs (``flow/tap_balance.tcl``). A clock wire
        estimate fitted to the route was tried first and left the taps' errors 21.7 ps apart.
      - Run record "Tap balance on the routed wires": on the first route of 50d635a, 13 buffers out, 68.0 ps to
        45.8 ps spread and 411.5 ps to 405.7 ps mean at SS after their reroute and extraction; 71 more hold cells in

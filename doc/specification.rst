@@ -676,10 +676,8 @@ their own. The port budgets count from the register that the SDC's ``at_mean_arr
 mean register arrival on the timing of the moment the constraints are read, so every step that times the routed
 block reads them once its SPEF is in (review case R41). It first balances the core clock's taps on those parasitics:
 the tree stage delays each early tap with a chain of BUFx12 counted on placement estimates, and the ECO takes out of
-the late taps' chains whole buffers, as many as give the lowest mean of the balanced leaves whose window spans at
-most 45 ps, the aim of 50 ps less 5 ps for what the later steps add (run records "Tap balance on the routed wires"
-and "Tap trees one level shallower"). It never takes out a chain's top buffer, which the trunk node drives over
-the branch wire, and a buffer that it takes out hands all its loads, an SRAM branch among them, to its input net. It then reads its constraints again, and repairs slew, capacitance, setup and
+the late taps' chains the whole buffers that bring the taps' balanced leaves into the narrowest window (run record
+"Tap balance on the routed wires"). It then reads its constraints again, and repairs slew, capacitance, setup and
 hold, with an 8 ps setup margin in the ordinary view and in the two views of review case R13 that count the
 reserved-track wires, so that setup at SS stays at or above release 1.1's +7.66 ps, and a 12 ps hold margin at FF.
 It legalizes only the cells that it changed, takes the wires off only the nets whose pins changed or moved, and

@@ -216,12 +216,8 @@ foreach side {west east} {
 # register sat five stages below the tap root. Here each cluster of free
 # registers (16 within 24 um, as for a gate copy) gets a BUFx12 leaf, and
 # the leaves and gate copies are gathered in groups of 8 under a BUFx16f,
-# then groups of groups over twice the span, until the tap net drives 16 or
-# fewer. The root drives its tap's top groups itself: stopped at 4, 20 of
-# release 1.3's 36 taps had a top level of one to three groups over 5 to 13
-# groups, one stage more than the others, and the west column's taps 9 to
-# 12, with that level, kept one or two chain buffers and set the mean
-# insertion (run record "Tap trees one level shallower").
+# then groups of groups over twice the span, until the tap net drives 4 or
+# fewer.
 proc tap_tree_level { block net points count span master prefix } {
   set inputs {}
   foreach cluster [leaf_clusters $points $count $span] {
@@ -262,7 +258,7 @@ proc build_tap_tree { block tap_net members } {
       [$db findMaster BUFx12_ASAP7_75t_L] leaf]]
   }
   set span [expr { 40 * $dbu }]
-  while { [llength $loads] > 16 } {
+  while { [llength $loads] > 4 } {
     set loads [tap_tree_level $block $tap_net $loads 8 $span [$db findMaster BUFx16f_ASAP7_75t_L] group]
     set span [expr { 2 * $span }]
   }

@@ -6,8 +6,8 @@ specification's aim of 350 ps (section Clocking and resets) and release 1.2's 37
 at a lower mean: trial build of cb30f9a" found that the ECO's tap balance could not bring release 1.3's tree under
 about 384 ps at a window of 45 ps with whole chain buffers, since the west column's taps 9 to 12 held one or two
 chain buffers and the top buffer of a chain cannot come out without its root taking the branch wire's slow edge.
-This record gives the tree-stage change of commit 9f37d6e and what its build showed up to the ECO's tap balance;
-the release build that carries it is the run record "Release 1.4: sign-off from a clean clone".
+This record gives the tree-stage change of commit 9f37d6e and what its build showed up to the end of the ECO. The
+change was reverted after it (main builds release 1.3's layout again), since that layout could not be released.
 
 The change
 ----------
@@ -108,10 +108,78 @@ release 1.3's first route the same balance rule had given 384.1 ps by calculatio
 lower mean: trial build of cb30f9a"). Tap 12, with its one top buffer, is still the tap that cannot move, at 386.0
 ps.
 
+After the ECO
+-------------
+
+The ECO's log (stage 6,662 s on 12 threads)::
+
+  ECO: 971 cells added, 947 hold buffers
+  ECO: DRT-1231 at u_book.match\[25\]$_DFF_P_/D, u_book.readout\[25\] unwired, route attempt 2
+  ECO route: 1978 nets routed, 148 violations left, 4792 s
+  ECO after: slow setup WNS    14.28 ps  TNS       0.00 ps
+  ECO after: fast hold  WNS    -4.95 ps  TNS      -4.95 ps
+  ECO after: slow setup, wires x2           WNS    12.31 ps  TNS       0.00 ps
+  ECO after: 2757 hold buffers
+
+The project's clock check, ``make signoff-clock-tree CLOCK_TREE_CORNERS=SS`` with ``CLOCK_TREE_ODB`` and
+``CLOCK_TREE_SPEF`` set to copies of the ECO's database (5_route.odb) and its extraction (5_4_eco_after.spef),
+outside the build, read::
+
+  balanced leaves                           9214   374.5    358.0   396.2   38.2          reference
+  Aim: core_clk balanced mean insertion at SS 374.5 ps, at most 350 ps: missed
+  Aim: core_clk balanced spread insertion at SS 38.2 ps, at most 50 ps: met
+  Aim: ahb_hclk balanced spread insertion at SS 51.6 ps, at most 50 ps: missed
+
+It failed, as it must with one corner only and the aims missed; TT and FF were not measured.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Release 1.3
+     - 9f37d6e after the ECO, before its last round
+   * - Core clock, balanced leaves at SS: mean, spread (ps); aims 350, 50
+     - 378.3, 46.8
+     - 407.6, 37.0
+     - 374.5, 38.2
+   * - Core clock over every register at SS (ps)
+     - 380.1
+     - 409.6
+     - 376.6
+   * - Fabric clock spread at SS (ps); aim 50
+     - 39.9
+     - 46.5
+     - 51.6
+   * - Hold cells: after the tree, the ECO, in all before the last round
+     - 1,613, 895, 2,508
+     - 1,504, 925, 2,429
+     - 1,810, 947, 2,757
+   * - ECO's route: nets, violations left
+     - not read here
+     - 1,928, 0
+     - 1,978, 148 (36 shorts)
+   * - Setup at SS, hold at FF on the ECO's extraction (ps)
+     - not read here
+     - +12.57, -0.01
+     - +14.28, -4.95
+
+So the core clock's mean came under release 1.2's 378.3 ps at a spread of 38.2 ps, but the layout is not one that
+could be released: the hold cells rose over release 1.2's 2,605 already before the last round, the fabric clock's
+spread (a tree that this change does not touch) came out 5.1 ps over release 1.3's on this route and 1.6 ps over
+the aim, and the ECO's route left 148 violations after 64 iterations, where release 1.3's left none. The violations
+lie in the free columns between the macro columns: 56 at x 110 to 130 um, 44 at 200 to 260 um, 36 at 295 to 320 um
+and 12 in the west column (``5_4_eco_drc.rpt``); their cause was not read further.
+
+The hold-cell rise has its cause at the tree stage: a root that drives up to 16 groups reaches them over unequal
+wire, and the registers of one tap, which share most of their clock path, came apart (spread after the leaf padding
+46.3 ps against 30.6 ps), so the tree stage's hold repair paid for the skew with 306 more buffers and the ECO with
+22 more. A limit of 8 loads (taps 7, 17 and 18 keeping their level), or a stronger root with the top groups placed
+about it, may keep the lost level without the skew; neither was tried.
+
 Not run
 -------
 
-The rest of the build (the ECO's route, its last round, the final stage, the hand-off views and the checks) had not
-ended when this record was written: the ECO's first detailed route of its changed nets stopped on DRT-1231 at
-``u_book.match[25]`` and started again, as the stage provides. Its figures after the balance are estimates, as
-above; the clock check was not run on this build. Release 1.3 stays the signed-off layout.
+The build's last round, final stage, hand-off views and checks had not ended when this record was written, and
+the sign-off command was not run on it; the build was stopped there. Its figures above are from the ECO's own log
+and the clock check on copies of the ECO's output. Release 1.3 stays the signed-off layout.

@@ -138,8 +138,10 @@ mean follows the longest trunk. Attempts:
    but a spread of 57.4 ps, setup -1.06 ps at SS and review case R13 failed; reverted (run record "Tap balance at a
    lower mean: trial build of cb30f9a").
 5. Tap trees one level shallower (the root drives up to 16 top groups) and the balance of attempt 4 with each
-   chain's top buffer kept, 9f37d6e: 373.2 ps by the balance's estimate on the first route, at 38.4 ps; the build
-   had not ended when this was written (run record "Tap trees one level shallower").
+   chain's top buffer kept, in a build of 9f37d6e on release 1.3's placement: 374.5 ps and 38.2 ps at SS after the
+   ECO, but 306 more hold cells after the tree (2,757 before the last round), the fabric clock's spread at 51.6 ps
+   and 148 route violations left by the ECO; stopped before the last round and reverted (run record "Tap trees one
+   level shallower").
 
 Not tried: a clock pin nearer the sinks' centre (x = 205 um in place of 230 um would bring the west and east columns
 to about the same distance, 326 and 330 um against 356 um). It moves a pin and needs a new floorplan and pin order.
@@ -339,11 +341,10 @@ Open:
   lies at the latest taps; a balance at the lowest mean within a 45 ps window, tried in a build of cb30f9a and
   reverted, read 362.8 ps but a spread of 57.4 ps, setup -1.06 ps at SS and review case R13 failed, since the taps
   whose whole chain came out arrived 16 to 20 ps later than predicted (`runs/route/tap_balance_lower_mean.rst`).
-  Main's flow, at 9f37d6e, differs from release 1.3's: the tap trees are one level shallower, and the balance takes
-  the lowest mean within 45 ps but keeps each chain's top buffer. Its build from a clean clone, on release 1.3's
-  placement, had reached the ECO's route when this was written; there the balance estimated 373.2 ps over a window
-  of 38.4 ps on the first route, with 2,757 hold cells before the last round against release 1.2's 2,605
-  (`runs/route/tap_trees_shallower.rst`). The miss stands in `signoff/pending`. What limits the mean and what was tried is in section *Release 1.2
+  Tap trees one level shallower with that balance keeping each chain's top buffer (9f37d6e, reverted) read 374.5 ps
+  and 38.2 ps at SS after the ECO, but 2,757 hold cells before the last round against release 1.2's 2,605, the
+  fabric clock's spread at 51.6 ps and 148 route violations left by the ECO; its build was stopped before the last
+  round (`runs/route/tap_trees_shallower.rst`). The miss stands in `signoff/pending`. What limits the mean and what was tried is in section *Release 1.2
   targets*; a clock pin nearer the sinks' centre, a hand-off change, was not tried.
 - Hold cells: 2,605 in release 1.2 and 2,434 in release 1.3 against the target of 2,000 (section *Release 1.2
   targets*).
