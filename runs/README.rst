@@ -97,10 +97,10 @@ tree use ideal clocks, so hold is not yet repaired or judged there. Area is the 
   lower_mean               release 1.3 first route:                       2,407 buffers
                            ECO, sign-off: SIGNOFF FAIL
                            (slack), reverted
-  route/tap_trees_         clone of 9f37d6e on the      +14.28    0        -4.95 FF (before     0         148    n/a
-  shallower                release 1.3 placement:                          the last round),              (ECO
-                           tree stage to the ECO,                          2,757 buffers                 route)
-                           stopped, reverted
+  route/tap_trees_         clone of 9f37d6e on the      +13.67    0        +9.22 FF,            0         0      n/a
+  shallower                release 1.3 placement:                          2,764 buffers                 (route)
+                           tree stage to the last
+                           round, stopped, reverted
   =======================  ==========================  ========  =======  ===================  ========  =====  ==========
 
 Records:
@@ -203,7 +203,7 @@ Records:
   balance at the lowest mean within a 45 ps window, which failed on spread, setup and review case R13.
 - ``route/tap_trees_shallower.rst``: tap trees one level shallower at the tree stage and the balance at the lowest
   mean within 45 ps with each chain's top buffer kept (9f37d6e, reverted), through the ECO: the core clock's mean
-  under release 1.2's, the hold cells, the fabric clock's spread and the ECO's route worse.
+  under release 1.2's, the hold cells and the fabric clock's spread worse.
 - ``route/tap_trees_trial.rst``: the tap trees and the fabric tree routed, through the ECO to the sign-off verdict,
   and the spread that the taps' balance on the placement estimate left.
 - ``function/bridge_core_reset.rst``: the bridge's response under a core reset, its cause and fix, and the

@@ -167,7 +167,8 @@ It failed, as it must with one corner only and the aims missed; TT and FF were n
 So the core clock's mean came under release 1.2's 378.3 ps at a spread of 38.2 ps, but the layout is not one that
 could be released: the hold cells rose over release 1.2's 2,605 already before the last round, the fabric clock's
 spread (a tree that this change does not touch) came out 5.1 ps over release 1.3's on this route and 1.6 ps over
-the aim, and the ECO's route left 148 violations after 64 iterations, where release 1.3's left none. The violations
+the aim, and the ECO's route left 148 violations after 64 iterations, where release 1.3's left none (the last round's
+route repaired them, below). The violations
 lie in the free columns between the macro columns: 56 at x 110 to 130 um, 44 at 200 to 260 um, 36 at 295 to 320 um
 and 12 in the west column (``5_4_eco_drc.rpt``); their cause was not read further.
 
@@ -177,9 +178,21 @@ wire, and the registers of one tap, which share most of their clock path, came a
 22 more. A limit of 8 loads (taps 7, 17 and 18 keeping their level), or a stronger root with the top groups placed
 about it, may keep the lost level without the skew; neither was tried.
 
+The ECO's last round then ran (stage 2,370 s)::
+
+  ECO mend: 6 hold endpoints under 9 ps at FF, 1 slew and 0 capacitance violators
+  ECO mend: 7 hold cells added, 2764 in all
+  ECO mend: 16 nets routed, 0 route violations, route 2103 s, stage 2370 s wall time on 12 threads
+  ECO mend after: slow setup WNS    13.67 ps  TNS       0.00 ps
+  ECO mend after: fast hold  WNS     9.22 ps  TNS       0.00 ps
+
+Its route over the whole block repaired the 148 violations that the ECO's route had left, and the hold cells
+ended at 2,764.
+
 Not run
 -------
 
-The build's last round, final stage, hand-off views and checks had not ended when this record was written, and
-the sign-off command was not run on it; the build was stopped there. Its figures above are from the ECO's own log
-and the clock check on copies of the ECO's output. Release 1.3 stays the signed-off layout.
+The build was stopped in its final stage, after the last round: the final database, the hand-off views, the
+sign-off command and the project's checks (review case R13 among them) were not run on it. Its figures above are
+from the stage logs and from the clock check on copies of the ECO's output. Release 1.3 stays the signed-off
+layout.

@@ -139,9 +139,8 @@ mean follows the longest trunk. Attempts:
    lower mean: trial build of cb30f9a").
 5. Tap trees one level shallower (the root drives up to 16 top groups) and the balance of attempt 4 with each
    chain's top buffer kept, in a build of 9f37d6e on release 1.3's placement: 374.5 ps and 38.2 ps at SS after the
-   ECO, but 306 more hold cells after the tree (2,757 before the last round), the fabric clock's spread at 51.6 ps
-   and 148 route violations left by the ECO; stopped before the last round and reverted (run record "Tap trees one
-   level shallower").
+   ECO, but 306 more hold cells after the tree (2,764 after the last round) and the fabric clock's spread at
+   51.6 ps; stopped in the final stage and reverted (run record "Tap trees one level shallower").
 
 Not tried: a clock pin nearer the sinks' centre (x = 205 um in place of 230 um would bring the west and east columns
 to about the same distance, 326 and 330 um against 356 um). It moves a pin and needs a new floorplan and pin order.
@@ -342,9 +341,8 @@ Open:
   reverted, read 362.8 ps but a spread of 57.4 ps, setup -1.06 ps at SS and review case R13 failed, since the taps
   whose whole chain came out arrived 16 to 20 ps later than predicted (`runs/route/tap_balance_lower_mean.rst`).
   Tap trees one level shallower with that balance keeping each chain's top buffer (9f37d6e, reverted) read 374.5 ps
-  and 38.2 ps at SS after the ECO, but 2,757 hold cells before the last round against release 1.2's 2,605, the
-  fabric clock's spread at 51.6 ps and 148 route violations left by the ECO; its build was stopped before the last
-  round (`runs/route/tap_trees_shallower.rst`). The miss stands in `signoff/pending`. What limits the mean and what was tried is in section *Release 1.2
+  and 38.2 ps at SS after the ECO, but 2,764 hold cells after the last round against release 1.2's 2,605 and the
+  fabric clock's spread at 51.6 ps; its build was stopped in the final stage (`runs/route/tap_trees_shallower.rst`). The miss stands in `signoff/pending`. What limits the mean and what was tried is in section *Release 1.2
   targets*; a clock pin nearer the sinks' centre, a hand-off change, was not tried.
 - Hold cells: 2,605 in release 1.2 and 2,434 in release 1.3 against the target of 2,000 (section *Release 1.2
   targets*).
